@@ -24,6 +24,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # synthesis
 export CORNER = WC
 export ASAP7_USE_VT = LVT
+# no adder map: the kit's map rippled a 13-bit decrement through 12 half adders (-46.6 ps at global route,
+# route-2); without it the flow's Kogge-Stone carry network reaches ABC, which maps it for delay
+export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
