@@ -86,6 +86,13 @@ Every failing worker box holds one of those three edges. Global routing had no o
 
 The third start also stopped on the same 34 nets. A trial that allowed vias inside the pins on M4 and M5 (``-via_in_pin_bottom_layer M4 -via_in_pin_top_layer M5``) stopped at once with no access point for ``walk_engine/bank[0].sram/macro/rd_out[0]`` (DRT-0073). The failing worker boxes are those that hold the pin edges of banks 5, 6 and 7, while the edges of banks 0 to 4, with the same pins, route. The cause has not been found, and detailed routing has no result in this run. For the first failing net (``walk_engine/bank_rdata[644]``) the global route ends in an M4 guide from x = 157.32 to 161.88 um over y = 79.80 to 80.37 um, and the pin (``rd_out[4]``, M4, x = 161.748 um, y = 80.010 to 80.034 um) lies on the M4 track at y = 80.028 um, the same track as the router's source access point at the worker's edge (x = 159.6 um). The router thus failed on a straight 2.1 um run along one track with neither cells nor rail vias in its way, which points at pin access or a blockage seen only by the router, to be read with its debug output on that net. The only difference found between the banks that route and those that do not is the position of the pin edge against the track grids: the pin edges of banks 0 to 4 lie at 8, 32, 28, 16 and 12 nm past a multiple of the 36 nm pitch, those of banks 5, 6 and 7 at 0, 32 and 20 nm, with the two orientations counted from opposite sides. A fourth start on a copy, with banks 5, 6 and 7 moved by 16, -4 and -4 nm so that their pin edges lie at the offsets of banks 3 and 2, failed on the same 34 nets in the same worker boxes, so the offset is not the cause either. The failing boxes are all those that hold the pin edges of the three banks, 11 of each.
 
+Cause of the routing stop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM signal pins are 24 nm squares on M4 at the macro's edge, inside the macro's M1 to M4 obstruction. The eight banks stand in one row, at a height that puts every pin centre 6 nm below an M4 track, so that the track crosses the pin off its centre (the router's DRT-0419 warnings name the bank pins); the five memories on the south edge have their pin centres on M4 tracks. Measured inwards from each bank's pin edge, the first M5 track lies 32, 40, 40, 32 and 0 nm inside the edges of banks 0 to 4, which route, and 24, 8 and 16 nm inside those of banks 5, 6 and 7, which do not. The fourth start's moves had put it 8, 4 and 20 nm inside, still within the pins, which is why it failed as well. The memories on the south edge route with their first M5 track 5 to 33 nm inside.
+
+A fifth start on a copy of the database moved banks 5, 6 and 7 by -8, +32 and -16 nm, which puts their first M5 track 32, 40 and 32 nm inside as at banks 0 to 3, and routed 60% of the first iteration with no DRT-0255 before it was stopped; the first four starts had stopped between 10 and 20%. The cause is therefore the pair of an M4 pin off its track and an M5 track across the pin. The third pass places every macro, by moves of less than one pitch away from the core edge it is flush with, with its pin centres on M4 tracks and its first M5 track 32 nm inside its pin edge (``flow/scripts/macros.tcl``), and routes without the via removal and the cell strip, neither of which had helped.
+
 The global-routed block, with cells coloured by unit as in the placement picture:
 
 .. image:: route2_global.png
