@@ -94,14 +94,17 @@ check macros {
 }
 
 # gaps between macros and to the core edge, either none or at least 15 um
+# The flow moves each macro by less than one M5 pitch (48 nm) onto the track grids (flow/scripts/macros.tcl),
+# so a gap of up to 0.1 um counts as none, and a channel may be up to 0.1 um short of 15 um.
+set align [expr {round(0.1 * $micron)}]
 check keep-outs {
-  set least [expr {round(15.0 * $micron)}]
+  set least [expr {round(15.0 * $micron) - $align}]
   set problems {}
   foreach inst $macros {
     set box [$inst getBBox]
     foreach {edge gap} [list west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
                              south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]] {
-      if {$gap < 0 || ($gap > 0 && $gap < $least)} {
+      if {$gap < 0 || ($gap > $align && $gap < $least)} {
         lappend problems [format "%s is %.3f um from the %s core edge" [$inst getName] [um $gap] $edge]
       }
     }
@@ -120,12 +123,12 @@ check keep-outs {
         continue
       }
       set gap [expr {max($dx, $dy)}]
-      if {$gap > 0 && $gap < $least} {
+      if {$gap > $align && $gap < $least} {
         lappend problems [format "%s and %s are %.3f um apart" [$first getName] [$second getName] [um $gap]]
       }
     }
   }
-  list [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems {; }] : "every gap is 0 or at least 15 um"}]
+  list [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems {; }] : "every gap is 0 or at least 15 um, within the 0.1 um of track alignment"}]
 }
 
 # bank pairs MY and R0 around a 15 um channel, abutting pairs flush north and east, the job table R0,
@@ -137,17 +140,17 @@ check orientation {
     if {[$inst getOrient] ne $expected} {
       lappend problems "bank [$inst getName] is [$inst getOrient], not $expected"
     }
-    if {[[$inst getBBox] yMax] != [$core yMax]} {
+    if {[$core yMax] - [[$inst getBBox] yMax] > $align} {
       lappend problems "bank [$inst getName] is not flush with the north core edge"
     }
     if {$index > 0} {
       set gap [expr {[[$inst getBBox] xMin] - [[[lindex $banks [expr {$index - 1}]] getBBox] xMax]}]
-      if {$gap != ($index % 2 ? $channel : 0)} {
+      if {$gap < 0 || abs($gap - ($index % 2 ? $channel : 0)) > $align} {
         lappend problems [format "bank %s is %.3f um from its west neighbour" [$inst getName] [um $gap]]
       }
     }
   }
-  if {[llength $banks] && [[[lindex $banks end] getBBox] xMax] != [$core xMax]} {
+  if {[llength $banks] && [$core xMax] - [[[lindex $banks end] getBBox] xMax] > $align} {
     lappend problems "the bank row is not flush with the east core edge"
   }
   foreach inst $job_tables {
@@ -159,7 +162,7 @@ check orientation {
     if {[$inst getOrient] ne $expected} {
       lappend problems "count memory [$inst getName] is [$inst getOrient], not $expected"
     }
-    if {[[$inst getBBox] yMin] != [$core yMin]} {
+    if {[[$inst getBBox] yMin] - [$core yMin] > $align} {
       lappend problems "count memory [$inst getName] is not flush with the south core edge"
     }
   }
