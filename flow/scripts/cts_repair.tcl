@@ -24,7 +24,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design
-repair_timing -setup -repair_tns 0 -verbose
+# The last-gasp phase of setup repair ran 500 to 800 iterations in route-2 and the third pass with the
+# worst slack unchanged, lowering only the total; it is skipped, and the total is left to the next stage.
+repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose

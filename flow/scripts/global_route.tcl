@@ -78,7 +78,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0 -verbose
+# The last-gasp phase of setup repair ran 500 to 800 iterations in route-2 and the third pass with the
+# worst slack unchanged, lowering only the total; it is skipped, and what remains is left to an ECO stage.
+repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
