@@ -74,7 +74,9 @@ report_worst_slack -min -digits 1
 # the moved cells routed incrementally.
 repair_design
 global_route -start_incremental
-detailed_placement
+# In the third pass repair_design put two wire buffers where the default search (500 sites, 100 rows)
+# found no legal site (DPL-0036); the search reaches 100 um each way, beyond the height of a bank.
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -83,7 +85,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
 check_placement -verbose
 write_db $out/results/5_1_grt.odb
