@@ -20,6 +20,10 @@ route-2             3f8df89   clock tree   -122.2    -87,383    --     --       
 route-2             3f8df89   CTS repair   -12.7     -12.7      +5.0   --       --    56,026 (62,023)    58%
 route-2             3f8df89   global route -46.6     -9,779     +0.3   0        --    58,212 (64,209)    58.2%
 place-24c           645b05c   placement    -2.5      -14.7      --     --       --    51,027 (57,024)    not recorded
+route-3             1fb87ef   placement    -2.7      -42.4      --     --       --    49,984 (53,745)    56.6%
+route-3             1fb87ef   clock tree   -105.6    -86,200    -87.5  --       --    not counted        not recorded
+route-3             927388e   CTS repair   -16.7     -3,200.6   +4.8   --       --    56,328             58%
+route-3             267fb33   global route -54.3     -26,733.6  +2.5   0        --    57,687             59%
 =================== ========= ============ ========= ========== ====== ======== ===== ================== ==============
 
 The records of these runs are in Placement at the trial netlist, Clock tree and routing, first pass, and Clock tree and routing, second pass. Run ``place-24c`` is the placement of a dry run of CI in a fresh clone at commit ``645b05c``, whose RTL registers ``core_ready`` before its synchroniser. The testbench's figures, mutants and coverage are recorded in Testbench on the full RTL. The power estimate of the synthesised netlist is recorded in Power estimate at the peak workload.

@@ -8,7 +8,7 @@ The placed block of run `place-24b` (commit `e9bafa4`): the eight node banks alo
 
 ## Targets and measured results
 
-The design is **not signed off**. Run `route-2` (RTL of `e9bafa4`, scripts up to commit `fd03698`) has taken it through scan stitching, a designed clock tree with its repair and global routing with repair, but detailed routing stopped on 34 nets at the pin edges of banks 5, 6 and 7 (DRT-0255), so there is no routed database, GDS or whole `signoff run` yet (runs/routing_second_pass.rst).
+The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of commit `267fb33`) takes it from synthesis through scan stitching, a designed clock tree, repair, global and detailed routing to the final database and the GDS (runs/routing_third_pass.rst). Route-2's detailed-routing stop (DRT-0255 at banks 5, 6 and 7) was traced to SRAM pins off the M4 tracks with an M5 track across them, and every macro now sits on the track grids (runs/routing_second_pass.rst).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -19,12 +19,12 @@ The design is **not signed off**. Run `route-2` (RTL of `e9bafa4`, scripts up to
 | miss throughput, level-order nodes | at most 3.0 | 2.847 | bench `test=workload_level`, `7589d59` |
 | walks that all end on level 12 (reported) | none | 3.43 | bench `test=deep`, `7589d59` |
 | core clock at SS with OCV, placed | 0.943 ns, within 47 ps at placement | worst path +1.2 ps (ideal clocks); -2.5 ps (TNS -14.7 ps) with `core_ready` registered | `place-24b`, `e9bafa4`; `place-24c`, `645b05c` |
-| core clock at SS, routed | slack not negative | not routed; -46.6 ps (TNS -9,779 ps) with global-route parasitics | `route-2`, `3f8df89` |
-| hold at FF, routed | slack not negative | not routed; +0.3 ps with global-route parasitics | `route-2`, `3f8df89` |
-| placed cells | about 50,000 | 51,223 (and 5,997 taps) placed; 58,212 after the tree and the repairs | `place-24b`, `route-2` |
+| core clock at SS, routed | slack not negative | -54.3 ps (TNS -26,733.6 ps) with global-route parasitics; extracted figures in runs/routing_third_pass.rst | `route-3`, `267fb33` |
+| hold at FF, routed | slack not negative | +2.5 ps with global-route parasitics (-0.9 ps at SS) | `route-3`, `267fb33` |
+| placed cells | about 50,000 | 49,984 (and 3,761 taps and end caps) placed; 57,687 after the tree and the repairs | `route-3`, `1fb87ef`, `267fb33` |
 | `CACHE_ENTRIES` | 24 to 48 | 24 (32 gave 55,825 synthesised cells) | synthesis, `7589d59` |
-| utilisation | 56% | 55.9% at the floorplan, 56.8% placed, 58.2% after global-route repair | `place-24b`, `route-2` |
-| outline | about 1.4:1, at least 212 um wide | 229.1 x 165.0 um (1.39:1) | `place-24b`, `e9bafa4` |
+| utilisation | 56% | 55.9% at the floorplan, 56.6% placed, 59% after global-route repair | `route-3` |
+| outline | about 1.4:1, at least 212 um wide | 228.96 x 164.97 um (1.39:1) | `route-3`, `1fb87ef` |
 | SLVT share | at most 32% | 2.3% by area (1,677 cells) after global-route repair | `route-2`, own cell check |
 | signal layers | M1 to M7 | M2 to M7 in every stage | `make check-plan`, `route-2` |
 | peak power (estimate) | none | 35.7 mW at TT, of which 10.7 mW logic (ideal clocks, no wires) | power run, netlist of `47ca363` (32 cache entries) |
@@ -42,14 +42,16 @@ Closed:
 - The 16 scan chains are stitched by location (15 core chains of 568 and 569 flops, one `ahb_hclk` chain of 231), and `make scan-flush` shifts a pattern through every chain of the stitched netlist (runs/scan_first_pass.rst).
 - A designed clock tree: leaves and gated branches balanced to the free registers' median, one buffer level below each clock gate, and every SRAM clock pin fed to the same target (runs/routing_second_pass.rst).
 - The sign-off configuration lists every crossing, the unread inputs, the power workload with the bump feed points as the only sources, and SRAM views without the kit's placeholder clock energy.
+- Route-2's detailed-routing stop is explained and removed: the SRAM pins, 24 nm squares on M4, lay 6 nm off their tracks with an M5 track across them at banks 5, 6 and 7; every macro is now placed with its pin centres on M4 tracks and its first M5 track 32 nm inside the pin edge, and the floorplan check allows those moves (up to 0.1 um) and refuses a bank 0.2 um off its edge.
+- Synthesis without the kit's adder map: the request unit's length decrement is no longer a ripple of half adders (49,839 cells, 4% fewer).
 - The project's own checks, each seen to fail on its bad inputs: floorplan, scan flush, four-state reset simulation of the netlist, port-register clocks, cells (utilisation, SLVT share, dont-use cells), static IR drop with drop maps, and the SRAM view generator.
 
 Open:
-- Detailed routing: the router finds no way to 34 pins on the pin edges of banks 5, 6 and 7 (DRT-0255). Removing the rail via stacks beside the edges and clearing a 2 um strip of cells did not change it, and allowing vias in the pins left no access point at all. Moving those banks by a few nm to the track-grid offsets of the banks that route did not change it either. The cause is not found yet.
-- Setup after global routing is -46.6 ps (TNS -9,779 ps): the worst path is the request unit's length decrement, a ripple of twelve HAxp5 half adders from the kit's adder map, into a register clocked early. Synthesis without the adder map is the next step.
-- The fix that the crossings check asked for (`core_ready` registered before its synchroniser, commit `645b05c`) is in the RTL but not yet through the flow; route-2 is of the RTL before it.
-- The GDS, the final netlist, the four-state simulation and scan flush of the final netlist, the IR check on the final grid, and a whole `signoff run` in both modes at SS, TT and FF, with every miss in `signoff/pending`.
-- RTL freeze is not declared, and `make signoff` has not been run from a clean checkout.
+- Setup with global-route parasitics is -54.3 ps (TNS -26,733.6 ps, `route-3`). Every failing path starts at a compare unit's outcome registers, which lie over about 90 by 80 um below one clock gate and eight leaf buffers and are clocked up to 407 ps, against 163 ps at the walk contexts' gate pins and about 300 ps at the miss queue (274 ps of setup skew). Next: clock the outcome registers near their loads (a gate copy, or a leaf buffer, per cluster placed with its registers), then an ECO stage on the routed database for what remains.
+- The SRAM clock feed runs before the clock-net repair and legalisation, which moved four bank clocks from 325 to 336 ps to 346 to 372 ps; hold repair then needs more buffers at those banks' inputs (4,892 after the tree, against 3,414 in route-2).
+- Hold repair holds its worst slack for 1,600 iterations on single shift-path endpoints while it lowers the total; setup repair's last-gasp phase is skipped for the same reason.
+- The whole `signoff run` in both modes at SS, TT and FF, with every miss in `signoff/pending`; the flush and four-state simulation of the final netlist and the IR check on the final grid (see runs/routing_third_pass.rst for what ran).
+- `make signoff` from a clean checkout reproduced `route-3` exactly through global routing (same netlist, same figures) but was stopped at detailed routing; RTL freeze is not declared.
 
 ## Building and testing
 
