@@ -26,4 +26,4 @@ route-3             927388e   CTS repair   -16.7     -3,200.6   +4.8   --       
 route-3             267fb33   global route -54.3     -26,733.6  +2.5   0        --    57,687             59%
 =================== ========= ============ ========= ========== ====== ======== ===== ================== ==============
 
-The records of these runs are in Placement at the trial netlist, Clock tree and routing, first pass, and Clock tree and routing, second pass. Run ``place-24c`` is the placement of a dry run of CI in a fresh clone at commit ``645b05c``, whose RTL registers ``core_ready`` before its synchroniser. The testbench's figures, mutants and coverage are recorded in Testbench on the full RTL. The power estimate of the synthesised netlist is recorded in Power estimate at the peak workload.
+The records of these runs are in Placement at the trial netlist, Clock tree and routing, first pass, and Clock tree and routing, second pass. Run ``route-3`` is recorded in Clock tree and routing, third pass; a dry run of CI in a fresh clone with an empty HOME at commit ``46bd2dc`` passed in 1,520 s, with the same placement figures. Run ``place-24c`` is the placement of a dry run of CI in a fresh clone at commit ``645b05c``, whose RTL registers ``core_ready`` before its synchroniser. The testbench's figures, mutants and coverage are recorded in Testbench on the full RTL. The power estimate of the synthesised netlist is recorded in Power estimate at the peak workload.
