@@ -39,6 +39,18 @@ ahb_hclk    18     142.4 to 161.9 ps                            142.5 to 158.8 p
 
 The SRAM clock pins then lie at 317.5 to 371.8 ps: legalisation and the clock-net repair moved banks 1, 6, 7 and 0 from 325 to 336 ps to 346 to 372 ps, so the SRAM feed should be placed after legalisation. The worst setup skew is 263.7 ps, from a compare unit's outcome register (392.2 ps) to a walk context's clock-gate pin (158.5 ps). The outcome registers of one compare unit lie over about 90 by 80 um, so that each of the gate's eight leaf buffers drives registers over up to 50 um.
 
+Two changes to the tree stage were tried on copies of the flat database while routing ran, each judged by the stage's own final report (placement parasitics, before repair), and neither is kept:
+
+====================================================== ===================================== ============== ===================
+variant                                                 registers, core_clk                   setup skew     bank clocks
+====================================================== ===================================== ============== ===================
+stage as run (leaf groups of 16, SRAM feed first)      313.2 to 392.2 ps, 778 leaves         263.7 ps       317.5 to 371.8 ps
+leaf groups of 8                                        290.3 to 402.7 ps, 1,114 leaves       264.3 ps       not read
+leaf groups of 8, SRAM feed after legalisation          289.9 to 402.4 ps, 1,114 leaves       264.6 ps       322.5 to 373.4 ps
+====================================================== ===================================== ============== ===================
+
+Smaller leaf groups spread the registers further, since each gate then drives twice the buffers, and feeding the SRAMs after legalisation left bank 1 at 373.4 ps because its buffers are legalised again afterwards. The late banks come from where their buffers find legal sites, which the next pass must reserve beside the pins.
+
 Repair after the tree
 ---------------------
 
@@ -72,7 +84,16 @@ The stage took 44 minutes and left 57,687 cells over 59% of the core. Route-2's 
 Detailed routing
 ----------------
 
-DETAILED_ROUTING
+Detailed routing (eight threads) passed the point where route-2 had stopped: pin access and track assignment took about 7 minutes, and the first iteration routed every worker box with no DRT-0255, in 31.5 minutes and 23.3 GB at its peak, leaving 20,784 violations, most on M2::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1109      0    230      0    130      0     10      0      1      0      0
+   Metal Spacing      333    504      0   1049      0    292      0     50      0     30      0      1
+   Short                0   1841     56    399     21    277     23     50     16    138      5     29
+   eolKeepOut           0   6216      0    823      0    650      0     51      0      3      0      0
+   Total wire length = 554316 um.   (M2 99,609, M3 154,734, M4 124,460, M5 65,135, M6 97,043, M7 13,332, M8 and M9 none)
+
+ROUTING_LATER
 
 ``make signoff`` from a clean checkout
 --------------------------------------
