@@ -49,7 +49,7 @@ leaf groups of 8                                        290.3 to 402.7 ps, 1,114
 leaf groups of 8, SRAM feed after legalisation          289.9 to 402.4 ps, 1,114 leaves       264.6 ps       322.5 to 373.4 ps
 ====================================================== ===================================== ============== ===================
 
-Smaller leaf groups spread the registers further, since each gate then drives twice the buffers, and feeding the SRAMs after legalisation left bank 1 at 373.4 ps because its buffers are legalised again afterwards. The late banks come from where their buffers find legal sites, which the next pass must reserve beside the pins.
+Smaller leaf groups spread the registers further, since each gate then drives twice the buffers, and feeding the SRAMs after legalisation left bank 1 at 373.4 ps because its buffers are legalised again afterwards. The late banks follow the legalisation of their feed buffers (their arrivals were estimated at 325 to 337 ps before it), so the next pass should reserve those sites beside the pins.
 
 Repair after the tree
 ---------------------

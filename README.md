@@ -48,7 +48,7 @@ Closed:
 
 Open:
 - Setup with global-route parasitics is -54.3 ps (TNS -26,733.6 ps, `route-3`). Every failing path starts at a compare unit's outcome registers, which lie over about 90 by 80 um below one clock gate and eight leaf buffers and are clocked up to 407 ps, against 163 ps at the walk contexts' gate pins and about 300 ps at the miss queue (274 ps of setup skew). Next: clock the outcome registers near their loads (a gate copy, or a leaf buffer, per cluster placed with its registers), then an ECO stage on the routed database for what remains.
-- Four bank clocks end at 346 to 372 ps (the other SRAMs 317 to 342 ps) because legalisation moves their feed buffers; feeding them after legalisation left bank 1 at 373 ps, so the next pass must reserve the buffers' sites beside the pins. Hold repair then needs more buffers at those banks' inputs (4,892 after the tree, against 3,414 in route-2).
+- Four bank clocks end at 346 to 372 ps (the other SRAMs 317 to 342 ps): their estimated arrivals rise once the feed buffers are legalised, and feeding them after legalisation left bank 1 at 373 ps, so the next pass should reserve the buffers' sites beside the pins and read the arrivals after legalisation. Hold repair then needs more buffers at those banks' inputs (4,892 after the tree, against 3,414 in route-2).
 - Hold repair holds its worst slack for 1,600 iterations on single shift-path endpoints while it lowers the total; setup repair's last-gasp phase is skipped for the same reason.
 - The whole `signoff run` in both modes at SS, TT and FF, with every miss in `signoff/pending`; the flush and four-state simulation of the final netlist and the IR check on the final grid (see runs/routing_third_pass.rst for what ran).
 - `make signoff` from a clean checkout reproduced `route-3` exactly through global routing (same netlist, same figures) but was stopped at detailed routing; RTL freeze is not declared.
