@@ -2,7 +2,7 @@
 Clock tree and routing, third pass
 ==========================================
 
-Run ``route-3`` takes the current RTL (``core_ready`` registered before its synchroniser, commit ``645b05c``) from synthesis to the GDS with the scripts of commit ``927388e``, in the build folder ``build/s3b``. Its stages up to the clock tree ran once in ``build/s3`` with the scripts of commit ``1fb87ef`` and were copied; the two commits differ only in the repair after the tree and at global route, which ``build/s3b`` ran. Timing is in mode ``func`` with 5% OCV, 10% on the SRAMs, SS for setup and FF for hold, on placement parasitics until global routing. Four threads are used throughout except for detailed routing, which has eight.
+Run ``route-3`` takes the current RTL (``core_ready`` registered before its synchroniser, commit ``645b05c``) from synthesis toward the GDS with the scripts of commit ``33cd268``, in the build folder ``build/s3b``. Its stages up to the clock tree ran once in ``build/s3`` with the scripts of commit ``1fb87ef`` and were copied; the later commits change only the repair after the tree and at global route and the detailed-routing call, which ``build/s3b`` ran. Timing is in mode ``func`` with 5% OCV, 10% on the SRAMs, SS for setup and FF for hold, on placement parasitics until global routing. Four threads are used throughout except for detailed routing, which has eight.
 
 Three changes from route-2 go into it, each from a finding of that run:
 
@@ -93,7 +93,7 @@ Detailed routing (eight threads) passed the point where route-2 had stopped: pin
    eolKeepOut           0   6216      0    823      0    650      0     51      0      3      0      0
    Total wire length = 554316 um.   (M2 99,609, M3 154,734, M4 124,460, M5 65,135, M6 97,043, M7 13,332, M8 and M9 none)
 
-ROUTING_LATER
+The second iteration left 3,390 violations (33 minutes). Routing was still running at the time of this record (third iteration), so fill, the final database and netlist, extraction, the GDS, the flush and four-state simulation of the final netlist, the own checks on the final results and the whole ``signoff run`` have no result in this record.
 
 ``make signoff`` from a clean checkout
 --------------------------------------

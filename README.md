@@ -8,7 +8,7 @@ The placed block of run `place-24b` (commit `e9bafa4`): the eight node banks alo
 
 ## Targets and measured results
 
-The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of commit `267fb33`) takes it from synthesis through scan stitching, a designed clock tree, repair, global and detailed routing to the final database and the GDS (runs/routing_third_pass.rst). Route-2's detailed-routing stop (DRT-0255 at banks 5, 6 and 7) was traced to SRAM pins off the M4 tracks with an M5 track across them, and every macro now sits on the track grids (runs/routing_second_pass.rst).
+The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of commit `267fb33`) takes it from synthesis through scan stitching, a designed clock tree, repair and global routing into detailed routing, which routed every worker box (20,784 violations after the first iteration, 3,390 after the second) and was still running at the time of this record; there is no GDS or whole `signoff run` yet (runs/routing_third_pass.rst). Route-2's detailed-routing stop (DRT-0255 at banks 5, 6 and 7) was traced to SRAM pins off the M4 tracks with an M5 track across them, and every macro now sits on the track grids (runs/routing_second_pass.rst).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -19,8 +19,8 @@ The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of co
 | miss throughput, level-order nodes | at most 3.0 | 2.847 | bench `test=workload_level`, `7589d59` |
 | walks that all end on level 12 (reported) | none | 3.43 | bench `test=deep`, `7589d59` |
 | core clock at SS with OCV, placed | 0.943 ns, within 47 ps at placement | worst path +1.2 ps (ideal clocks); -2.5 ps (TNS -14.7 ps) with `core_ready` registered | `place-24b`, `e9bafa4`; `place-24c`, `645b05c` |
-| core clock at SS, routed | slack not negative | -54.3 ps (TNS -26,733.6 ps) with global-route parasitics; extracted figures in runs/routing_third_pass.rst | `route-3`, `267fb33` |
-| hold at FF, routed | slack not negative | +2.5 ps with global-route parasitics (-0.9 ps at SS) | `route-3`, `267fb33` |
+| core clock at SS, routed | slack not negative | not routed; -54.3 ps (TNS -26,733.6 ps) with global-route parasitics | `route-3`, `267fb33` |
+| hold at FF, routed | slack not negative | not routed; +2.5 ps with global-route parasitics (-0.9 ps at SS) | `route-3`, `267fb33` |
 | placed cells | about 50,000 | 49,984 (and 3,761 taps and end caps) placed; 57,687 after the tree and the repairs | `route-3`, `1fb87ef`, `267fb33` |
 | `CACHE_ENTRIES` | 24 to 48 | 24 (32 gave 55,825 synthesised cells) | synthesis, `7589d59` |
 | utilisation | 56% | 55.9% at the floorplan, 56.6% placed, 59% after global-route repair | `route-3` |
@@ -29,7 +29,7 @@ The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of co
 | signal layers | M1 to M7 | M2 to M7 in every stage | `make check-plan`, `route-2` |
 | peak power (estimate) | none | 35.7 mW at TT, of which 10.7 mW logic (ideal clocks, no wires) | power run, netlist of `47ca363` (32 cache entries) |
 | static IR drop at 1.25 times peak power | 3% a rail (2.4% at peak) | 1.73% VDD, 1.80% VSS at 44.6 mW, fed only at the bumps, on the global-routed grid (estimate: the check failed, since 2,189 cells that the global-route repair added, 0.14 mW, were not yet on the supply) | `route-2`, own IR check |
-| DRC, LVS, routing, antennas | clean | not run: no detailed route | |
+| DRC, LVS, routing, antennas | clean | not run: detailed routing unfinished (3,390 violations after its second iteration) | `route-3`, `33cd268` |
 
 Bench figures are from `signoff run signoff/yarkergate_mag.toml --only lock,design,bench` on commit `7589d59`, and are the same with the mutant check on `e9bafa4`. The power figures are estimates: the SRAM power is the specification's per-macro figure (24.9 mW), and the kit's SRAM views are typical-only placeholders.
 
