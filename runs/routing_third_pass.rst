@@ -93,7 +93,29 @@ Detailed routing (eight threads) passed the point where route-2 had stopped: pin
    eolKeepOut           0   6216      0    823      0    650      0     51      0      3      0      0
    Total wire length = 554316 um.   (M2 99,609, M3 154,734, M4 124,460, M5 65,135, M6 97,043, M7 13,332, M8 and M9 none)
 
-The second iteration left 3,390 violations (33 minutes). Routing was still running at the time of this record (third iteration), so fill, the final database and netlist, extraction, the GDS, the flush and four-state simulation of the final netlist, the own checks on the final results and the whole ``signoff run`` have no result in this record.
+Later iterations, each with its violations and time:
+
+========== ========== =========
+iteration  violations minutes
+========== ========== =========
+1          20,784     31.5
+2          3,390      37.2
+3          2,675      21.1
+4          140        12.5
+5          68         2.5
+6          50         3.5
+7          49         3.5
+8          49         2.9
+========== ========== =========
+
+From the seventh iteration on the router holds 49 violations, 41 of them Rect Only (M2 6, M3 2, M4 21, M5 12) and 7 Metal Spacing on M4::
+
+   Viol/Layer          M2     M3     M4     M5
+   Metal Spacing        0      0      7      0
+   Rect Only            6      2     21     12
+   eolKeepOut           0      0      1      0
+
+The stage sets no last iteration, so the router would go on to its 64th at about three minutes each, and it writes its database and DRC report only at the end; it was left running when this record was written, so there is no routed database, and fill, the final database and netlist, extraction, the GDS, the flush and four-state simulation of the final netlist, the own checks on the final results and the whole ``signoff run`` have no result here. The next pass sets a last iteration and a DRC report at each step (``-droute_end_iter``, ``-drc_report_iter_step``), reads where the 49 lie, and clears them by an ECO stage on the routed database.
 
 ``make signoff`` from a clean checkout
 --------------------------------------
