@@ -37,7 +37,7 @@ core_clk    778    313.2 to 392.2 ps                            320.8 to 348.5 p
 ahb_hclk    18     142.4 to 161.9 ps                            142.5 to 158.8 ps
 =========== ====== ============================================ ==========================
 
-The SRAM clock pins then lie at 317.5 to 371.8 ps: legalisation and the clock-net repair moved banks 1, 6, 7 and 0 from 325 to 336 ps to 346 to 372 ps, so the SRAM feed should be placed after legalisation. The worst setup skew is 263.7 ps, from a compare unit's outcome register (392.2 ps) to a walk context's clock-gate pin (158.5 ps). The outcome registers of one compare unit lie over about 90 by 80 um, so that each of the gate's eight leaf buffers drives registers over up to 50 um.
+The SRAM clock pins then lie at 317.5 to 371.8 ps: legalisation and the clock-net repair moved banks 1, 6, 7 and 0 from 325 to 336 ps to 346 to 372 ps. The worst setup skew is 263.7 ps, from a compare unit's outcome register (392.2 ps) to a walk context's clock-gate pin (158.5 ps). The outcome registers of one compare unit lie over about 90 by 80 um, so that each of the gate's eight leaf buffers drives registers over up to 50 um.
 
 Two changes to the tree stage were tried on copies of the flat database while routing ran, each judged by the stage's own final report (placement parasitics, before repair), and neither is kept:
 
@@ -122,16 +122,16 @@ The stage sets no last iteration, so the router would go on to its 64th at about
 
 ``make signoff`` ran in a fresh clone of commit ``927388e`` with an empty HOME, on four threads, alongside ``build/s3b``. It stopped twice on the faults that the third pass found at the same time (DPL-0036 at global route, then DRT-0509 at detailed routing, commits ``267fb33`` and ``33cd268``); after each fix it was pulled into the same clone and continued from its last database. Its synthesised netlist is byte for byte that of ``build/s3``, and every figure above through global routing is the same (setup -105.6, -16.7 and -54.3 ps, 4,892 and 1,351 hold buffers). It was stopped at detailed routing, which ``build/s3b`` ran alone, so that two eight-thread routers would not share the 15 cores. Stage times in the clean clone:
 
-=============== ============
-stage           time
-=============== ============
-synthesis       about 5 min (Yosys 3 min 43 s, then the cell count)
-size_die to scan 5 min 0 s (pdn 230 s)
-global          385 s
-detail          62 s
-stitch          56 s
-flatten         23 s
-cts             601 s
-cts_repair      3,199 s
-global_route    2,649 s
-=============== ============
+================== ===================================================
+stage              time
+================== ===================================================
+synthesis          about 5 min (Yosys 3 min 43 s, then the cell count)
+size_die to scan   299 s (pdn 230 s)
+global             385 s
+detail             62 s
+stitch             56 s
+flatten            23 s
+cts                601 s
+cts_repair         3,199 s
+global_route       2,649 s
+================== ===================================================
