@@ -95,27 +95,28 @@ Detailed routing (eight threads) passed the point where route-2 had stopped: pin
 
 Later iterations, each with its violations and time:
 
-========== ========== =========
-iteration  violations minutes
-========== ========== =========
-1          20,784     31.5
-2          3,390      37.2
-3          2,675      21.1
-4          140        12.5
-5          68         2.5
-6          50         3.5
-7          49         3.5
-8          49         2.9
-========== ========== =========
+========= ============================== ============
+iteration violations                     minutes
+========= ============================== ============
+1         20,784                         31.5
+2         3,390                          37.2
+3         2,675                          21.1
+4         140                            12.5
+5         68                             2.5
+6         50                             3.5
+7         49                             3.5
+8         49                             2.9
+9 to 16   39, 36, 36, 25, 25, 22, 22, 22 1 to 10 each
+========= ============================== ============
 
-From the seventh iteration on the router holds 49 violations, 41 of them Rect Only (M2 6, M3 2, M4 21, M5 12) and 7 Metal Spacing on M4::
+At the seventh and eighth iterations the router held 49 violations, 41 of them Rect Only (M2 6, M3 2, M4 21, M5 12) and 7 Metal Spacing on M4, and it had come down to 22 by the sixteenth::
 
    Viol/Layer          M2     M3     M4     M5
    Metal Spacing        0      0      7      0
    Rect Only            6      2     21     12
    eolKeepOut           0      0      1      0
 
-The stage sets no last iteration, so the router would go on to its 64th at about three minutes each, and it writes its database and DRC report only at the end; it was left running when this record was written, so there is no routed database, and fill, the final database and netlist, extraction, the GDS, the flush and four-state simulation of the final netlist, the own checks on the final results and the whole ``signoff run`` have no result here. The next pass sets a last iteration and a DRC report at each step (``-droute_end_iter``, ``-drc_report_iter_step``), reads where the 49 lie, and clears them by an ECO stage on the routed database.
+The stage sets no last iteration, so the router goes on until none is left or to its 64th iteration, and it writes its database and DRC report only at the end; it was still running when this record was written, so there is no routed database, and fill, the final database and netlist, extraction, the GDS, the flush and four-state simulation of the final netlist, the own checks on the final results and the whole ``signoff run`` have no result here. The next pass sets a last iteration and a DRC report at each step (``-droute_end_iter``, ``-drc_report_iter_step``), reads where the 49 lie, and clears them by an ECO stage on the routed database.
 
 ``make signoff`` from a clean checkout
 --------------------------------------

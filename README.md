@@ -8,7 +8,7 @@ The placed block of run `place-24b` (commit `e9bafa4`): the eight node banks alo
 
 ## Targets and measured results
 
-The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of commit `267fb33`) takes it from synthesis through scan stitching, a designed clock tree, repair and global routing into detailed routing, which routed every worker box and came down to 49 violations (Rect Only on M2 to M5, spacing on M4) by its seventh iteration, where it stalled; with no last iteration set it was still running at the time of this record, so there is no routed database, GDS or whole `signoff run` yet (runs/routing_third_pass.rst). Route-2's detailed-routing stop (DRT-0255 at banks 5, 6 and 7) was traced to SRAM pins off the M4 tracks with an M5 track across them, and every macro now sits on the track grids (runs/routing_second_pass.rst).
+The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of commit `267fb33`) takes it from synthesis through scan stitching, a designed clock tree, repair and global routing into detailed routing, which routed every worker box and came down to 49 violations (Rect Only on M2 to M5, spacing on M4) by its seventh iteration and 22 by its sixteenth; with no last iteration set it was still running at the time of this record, so there is no routed database, GDS or whole `signoff run` yet (runs/routing_third_pass.rst). Route-2's detailed-routing stop (DRT-0255 at banks 5, 6 and 7) was traced to SRAM pins off the M4 tracks with an M5 track across them, and every macro now sits on the track grids (runs/routing_second_pass.rst).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Open:
 - Setup with global-route parasitics is -54.3 ps (TNS -26,733.6 ps, `route-3`). Every failing path starts at a compare unit's outcome registers, which lie over about 90 by 80 um below one clock gate and eight leaf buffers and are clocked up to 407 ps, against 163 ps at the walk contexts' gate pins and about 300 ps at the miss queue (274 ps of setup skew). Next: clock the outcome registers near their loads (a gate copy, or a leaf buffer, per cluster placed with its registers), then an ECO stage on the routed database for what remains.
 - Four bank clocks end at 346 to 372 ps (the other SRAMs 317 to 342 ps): their estimated arrivals rise once the feed buffers are legalised, and feeding them after legalisation left bank 1 at 373 ps, so the next pass should reserve the buffers' sites beside the pins and read the arrivals after legalisation. Hold repair then needs more buffers at those banks' inputs (4,892 after the tree, against 3,414 in route-2).
 - Hold repair holds its worst slack for 1,600 iterations on single shift-path endpoints while it lowers the total; setup repair's last-gasp phase is skipped for the same reason.
-- Detailed routing holds 49 violations (41 Rect Only on M2 to M5, 7 spacing on M4) from its seventh iteration and has no last iteration set; next: `-droute_end_iter` with a DRC report at each step, then an ECO stage on the routed database.
+- Detailed routing held 49 violations (41 Rect Only on M2 to M5, 7 spacing on M4) at its seventh iteration and 22 at its sixteenth, with no last iteration set; next: `-droute_end_iter` with a DRC report at each step, then an ECO stage on the routed database.
 - The whole `signoff run` in both modes at SS, TT and FF, with every miss in `signoff/pending`; the flush and four-state simulation of the final netlist and the IR check on the final grid (see runs/routing_third_pass.rst for what ran).
 - `make signoff` from a clean checkout reproduced `route-3` exactly through global routing (same netlist, same figures) but was stopped at detailed routing; RTL freeze is not declared.
 
