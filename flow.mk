@@ -94,7 +94,7 @@ FLOW_CTS_INPUT ?= $(FLOW_FLAT)
 FLOW_ROUTE_THREADS ?= 8
 export FLOW_CTS_INPUT := $(abspath $(FLOW_CTS_INPUT))
 
-.PHONY: flat cts route final gds scan-flush-final
+.PHONY: flat cts route eco final gds scan-flush-final
 
 $(FLOW_FLAT): $(FLOW_STITCHED) flow/scripts/flatten.tcl
 	$(call stage,flatten)
@@ -102,6 +102,7 @@ $(FLOW_FLAT): $(FLOW_STITCHED) flow/scripts/flatten.tcl
 flat: $(FLOW_FLAT)
 cts: $(results)/4_2_cts.odb
 route: $(results)/5_2_route.odb
+eco: $(results)/5_3_eco.odb
 final: $(results)/6_final.odb
 gds: $(results)/6_final.gds
 
@@ -118,7 +119,12 @@ $(results)/5_1_grt.odb: $(results)/4_2_cts.odb flow/scripts/global_route.tcl
 $(results)/5_2_route.odb: $(results)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(call stage,detail_route,$(FLOW_ROUTE_THREADS))
 
-$(results)/6_final.odb: $(results)/5_2_route.odb flow/scripts/final.tcl
+# timing repair on the extracted wires, and the nets that it changed or that the router's report names
+# rerouted, on the routed database
+$(results)/5_3_eco.odb: $(results)/5_2_route.odb flow/scripts/eco_route.tcl $(FLOW_SDC)
+	$(call stage,eco_route,$(FLOW_ROUTE_THREADS))
+
+$(results)/6_final.odb: $(results)/5_3_eco.odb flow/scripts/final.tcl
 	$(call stage,final)
 
 # the same flush on the final netlist, with the clock tree, repair buffers and fill

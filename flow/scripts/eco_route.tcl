@@ -1,0 +1,187 @@
+# ECO on the routed database: timing repair on the extracted wires, then the nets whose cells changed and
+# the nets that the router's last report names are rerouted, with every other wire kept.
+source flow/scripts/corners.tcl
+source flow/scripts/clock_report.tcl
+read_db $out/results/5_2_route.odb
+source flow/scripts/rc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# shift paths get hold repair too, as at the earlier stages
+# The functional SDC holds scan_en at 0, so the enable is left free here and its own setup, which belongs to
+# the slower shift clock of the shift mode, is left out.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+set block [ord::get_db_block]
+set repair_timing [expr {[info exists ::env(FLOW_ECO_TIMING)] ? $::env(FLOW_ECO_TIMING) : 1}]
+
+# parasitics from the routed wires
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+proc extract_and_read {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+proc report_state {label} {
+  puts "== $label"
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end -digits 1
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+define_process_corner -ext_model_index 0 X
+extract_and_read $out/results/5_3_eco_in.spef
+report_state "routed database, extracted"
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/eco_in_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $out/reports/eco_in_paths.txt
+
+# each net's pins, with their cells' masters, places and orientations, before the repair
+proc net_signature {net} {
+  set sig {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend sig "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend sig [$bterm getName]
+  }
+  return [lsort $sig]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set before [$net getName] [net_signature $net]
+}
+set cell_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.3
+global_route -start_incremental
+
+if {$repair_timing} {
+  repair_design
+  repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
+}
+
+# only new and resized cells move: the others are locked around the legaliser
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cell_before $name]
+      && [dict get $cell_before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {100 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the supply pins of new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# nets whose pins changed, moved or are new
+set reroute [dict create]
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    dict set reroute $name changed
+    incr changed
+  }
+}
+
+# nets that the router's report names
+# Each violation lists its sources as net:NAME, iterm:INST/PIN or bterm:NAME; obstructions and cells are
+# not rerouted. A line that is neither is an error, so that a change of format can't pass unread.
+set drc_report $out/reports/route_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco: $drc_report is missing"
+}
+set violations 0
+set drc_nets 0
+set fh [open $drc_report]
+while {[gets $fh line] >= 0} {
+  set line [string trim $line]
+  if {[string match "violation type:*" $line]} {
+    incr violations
+    continue
+  }
+  if {![string match "srcs:*" $line]} {
+    continue
+  }
+  foreach source [lrange [split [string trim [string range $line 5 end]]] 0 end] {
+    if {$source eq ""} {
+      continue
+    }
+    set net NULL
+    if {[string match "net:*" $source]} {
+      set net [$block findNet [string range $source 4 end]]
+    } elseif {[string match "iterm:*" $source]} {
+      set iterm [$block findITerm [string range $source 6 end]]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    } elseif {[string match "bterm:*" $source]} {
+      set bterm [$block findBTerm [string range $source 6 end]]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
+    } elseif {[regexp {^(obs|inst|blockage|instance|PIN|pin):} $source]} {
+      continue
+    } else {
+      error "eco: unread source '$source' in $drc_report"
+    }
+    if {$net eq "NULL"} {
+      error "eco: source '$source' in $drc_report names no net of the block"
+    }
+    if {![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
+      dict set reroute [$net getName] drc
+      incr drc_nets
+    }
+  }
+}
+close $fh
+puts "eco: $violations violations in the routed database's report, $drc_nets nets named there, $changed nets changed by repair"
+
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+
+set end_iter [expr {[info exists ::env(FLOW_ECO_END_ITER)] ? $::env(FLOW_ECO_END_ITER) : 20}]
+detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1
+check_antennas -report_file $out/reports/eco_antennas.rpt
+write_db $out/results/5_3_eco.odb
+
+extract_and_read $out/results/5_3_eco_out.spef
+report_state "after the ECO, extracted"
+report_design_area
