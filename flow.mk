@@ -121,7 +121,10 @@ $(results)/5_2_route.odb: $(results)/5_1_grt.odb flow/scripts/detail_route.tcl
 
 # timing repair on the extracted wires, and the nets that it changed or that the router's report names
 # rerouted, on the routed database
-$(results)/5_3_eco.odb: $(results)/5_2_route.odb flow/scripts/eco_route.tcl $(FLOW_SDC)
+$(results)/5_2_route.spef: $(results)/5_2_route.odb flow/scripts/eco_extract.tcl
+	$(call stage,eco_extract)
+
+$(results)/5_3_eco.odb: $(results)/5_2_route.spef flow/scripts/eco_route.tcl $(FLOW_SDC)
 	$(call stage,eco_route,$(FLOW_ROUTE_THREADS))
 
 $(results)/6_final.odb: $(results)/5_3_eco.odb flow/scripts/final.tcl

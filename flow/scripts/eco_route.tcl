@@ -17,15 +17,10 @@ set_false_path -setup -from [get_ports scan_en]
 set block [ord::get_db_block]
 set repair_timing [expr {[info exists ::env(FLOW_ECO_TIMING)] ? $::env(FLOW_ECO_TIMING) : 1}]
 
-# parasitics from the routed wires
+# parasitics of the routed wires, from eco_extract.tcl's session
 # The kit has one set of extraction rules, so both corners read the same SPEF.
-proc extract_and_read {spef} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/results/5_2_route.spef
 }
 proc report_state {label} {
   puts "== $label"
@@ -39,12 +34,7 @@ proc report_state {label} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-
-define_process_corner -ext_model_index 0 X
-extract_and_read $out/results/5_3_eco_in.spef
 report_state "routed database, extracted"
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/eco_in_paths.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $out/reports/eco_in_paths.txt
 
 # each net's pins, with their cells' masters, places and orientations, before the repair
 proc net_signature {net} {
@@ -180,8 +170,14 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_ec
 set end_iter [expr {[info exists ::env(FLOW_ECO_END_ITER)] ? $::env(FLOW_ECO_END_ITER) : 20}]
 detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1
 check_antennas -report_file $out/reports/eco_antennas.rpt
+# written before extraction, which drops the router's patches from the database in memory
 write_db $out/results/5_3_eco.odb
 
-extract_and_read $out/results/5_3_eco_out.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/results/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/results/5_3_eco.spef
+}
 report_state "after the ECO, extracted"
 report_design_area

@@ -11,6 +11,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
+# written before extraction, which drops the router's patches from the database in memory
+write_db $out/results/6_final.odb
+write_def $out/results/6_final.def
+write_verilog $out/results/6_final.v
+
 # setup at the slow corner and hold at the fast one, on the extracted wires
 # The kit has one set of extraction rules, so both corners read the same SPEF, each by its own read_spef.
 define_process_corner -ext_model_index 0 X
@@ -29,7 +34,3 @@ report_checks -path_delay min -scenes slow -group_path_count 1 -format end -digi
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/final_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $out/reports/final_paths.txt
 report_design_area
-
-write_db $out/results/6_final.odb
-write_def $out/results/6_final.def
-write_verilog $out/results/6_final.v
