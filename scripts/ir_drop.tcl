@@ -40,7 +40,8 @@ if {[info exists ::env(IR_STAGE)] && $::env(IR_STAGE) eq "power"} {
   set ::clock_tree_built 1
   read_sdc flow/yarkergate_mag_func.sdc
   if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
-    read_spef $::env(IR_SPEF)
+    source flow/scripts/spef.tcl
+    read_flat_spef $::env(IR_SPEF) {""}
   } else {
     estimate_parasitics -placement
   }

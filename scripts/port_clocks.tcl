@@ -44,7 +44,10 @@ if {[catch {read_sdc $sdc} message]} {
 
 # wires: the flow's SPEF where there is one, else the global routes kept in the database
 if {[info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne ""} {
-  read_spef $::env(PORT_SPEF)
+  source flow/scripts/spef.tcl
+  if {[catch {read_flat_spef $::env(PORT_SPEF) {""}} message]} {
+    fail "cannot read $::env(PORT_SPEF): $message"
+  }
   set wires "SPEF [file tail $::env(PORT_SPEF)]"
 } elseif {[catch {estimate_parasitics -global_routing} message]} {
   fail "no SPEF and no global routes to estimate from: $message"

@@ -2,6 +2,7 @@
 # extract_parasitics drops the router's patches from the database in memory, so the ECO stage reads this
 # SPEF rather than extracting in its own session before it writes its database.
 source flow/scripts/corners.tcl
+source flow/scripts/spef.tcl
 read_db $out/results/5_2_route.odb
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1
@@ -9,10 +10,8 @@ read_sdc $::env(FLOW_SDC)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/results/5_2_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/results/5_2_route.spef
-}
+write_flat_spef $out/results/5_2_route.spef
+read_flat_spef $out/results/5_2_route.spef {slow fast}
 report_tns -digits 1
 report_wns -digits 1
 foreach corner {slow fast} {

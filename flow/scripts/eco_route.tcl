@@ -1,6 +1,7 @@
 # ECO on the routed database: timing repair on the extracted wires, then the nets whose cells changed and
 # the nets that the router's last report names are rerouted, with every other wire kept.
 source flow/scripts/corners.tcl
+source flow/scripts/spef.tcl
 source flow/scripts/clock_report.tcl
 read_db $out/results/5_2_route.odb
 source flow/scripts/rc.tcl
@@ -19,9 +20,7 @@ set repair_timing [expr {[info exists ::env(FLOW_ECO_TIMING)] ? $::env(FLOW_ECO_
 
 # parasitics of the routed wires, from eco_extract.tcl's session
 # The kit has one set of extraction rules, so both corners read the same SPEF.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/results/5_2_route.spef
-}
+read_flat_spef $out/results/5_2_route.spef {slow fast}
 proc report_state {label} {
   puts "== $label"
   report_tns -digits 1
@@ -158,6 +157,25 @@ while {[gets $fh line] >= 0} {
 close $fh
 puts "eco: $violations violations in the routed database's report, $drc_nets nets named there, $changed nets changed by repair"
 
+# the clock trunk at default width
+# Every marker of the fourth pass's detailed routing lay on the trunk nets routed at double width and spacing
+# (33 Rect Only at their vias on M4 and M5, 5 spacing and one end-of-line keep-out beside them): the wide
+# wires and the vias' enclosures form shapes that are not rectangles. The trunk keeps double spacing at the
+# default width, and is routed again.
+create_ndr -name clock_trunk_spaced -spacing {*2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    assign_ndr -ndr clock_trunk_spaced -net [$net getName]
+    if {![dict exists $reroute [$net getName]]} {
+      dict set reroute [$net getName] trunk
+    }
+    incr trunk_nets
+  }
+}
+puts "eco: $trunk_nets trunk nets at default width and double spacing"
+
 foreach name [dict keys $reroute] {
   set net [$block findNet $name]
   set wire [$net getWire]
@@ -165,7 +183,8 @@ foreach name [dict keys $reroute] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+# Congestion is reported and left to the router: the repair's cells go where the legaliser found room.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_eco.rpt
 
 set end_iter [expr {[info exists ::env(FLOW_ECO_END_ITER)] ? $::env(FLOW_ECO_END_ITER) : 20}]
 detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1
@@ -175,9 +194,7 @@ write_db $out/results/5_3_eco.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/results/5_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/results/5_3_eco.spef
-}
+write_flat_spef $out/results/5_3_eco.spef
+read_flat_spef $out/results/5_3_eco.spef {slow fast}
 report_state "after the ECO, extracted"
 report_design_area

@@ -1,11 +1,13 @@
 source flow/scripts/corners.tcl
+source flow/scripts/spef.tcl
 source flow/scripts/clock_report.tcl
 read_db $out/results/5_3_eco.odb
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill of both flavours, since the legaliser fills beside each cell with its own threshold voltage (DPL-0050)
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -20,10 +22,8 @@ write_verilog $out/results/6_final.v
 # The kit has one set of extraction rules, so both corners read the same SPEF, each by its own read_spef.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/results/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/results/6_final.spef
-}
+write_flat_spef $out/results/6_final.spef
+read_flat_spef $out/results/6_final.spef {slow fast}
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_clock_arrivals
