@@ -7,8 +7,8 @@ FINAL_SPEF ?= $(FLOW_OUT)/results/6_final.spef
 FINAL_SDC ?= flow/yarkergate_mag_func.sdc
 POWER_SOURCES ?= $(FLOW_OUT)/power_sources.toml
 BUMPS ?= $(FLOW_OUT)/bumps.txt
-# 1.25 times the peak workload's power at TT, from the power estimate
-IR_POWER_MW ?= 44.6
+# 1.25 times the peak workload's power at TT from the whole sign-off run of route-3 (47.25 mW)
+IR_POWER_MW ?= 59.1
 
 checks_out := $(abspath $(CHECKS_OUT))
 checks_openroad := openroad -exit -no_init -threads $(CHECKS_THREADS)
