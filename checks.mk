@@ -68,6 +68,13 @@ own-check-cases:
 	    $(checks_openroad) scripts/port_clocks.tcl > $$log 2>&1; \
 	  refused $$bad $$log $$?; \
 	done; \
+	for bad in tests/cases/spef/*.sed; do \
+	  log=$(checks_out)/cases/$$(basename $$bad).log; spef=$(checks_out)/cases/$$(basename $$bad .sed).spef; \
+	  sed -f $$bad $(FINAL_SPEF) > $$spef; \
+	  PORT_DB=$(FINAL_DB) PORT_CORNER=SS PORT_SDC=$(FINAL_SDC) PORT_SPEF=$$spef \
+	    $(checks_openroad) scripts/port_clocks.tcl > $$log 2>&1; \
+	  refused $$bad $$log $$?; rm -f $$spef; \
+	done; \
 	for bad in tests/cases/cells/*.tcl; do \
 	  log=$(checks_out)/cases/$$(basename $$bad).log; \
 	  CELLS_DB=$(FINAL_DB) CELLS_EDIT=$$bad $(checks_openroad) scripts/check_cells.tcl > $$log 2>&1; \

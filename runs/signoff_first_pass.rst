@@ -1,0 +1,101 @@
+=============================================
+Detailed routing, ECO and whole sign-off run
+=============================================
+
+This record continues run ``route-3`` (Clock tree and routing, third pass) from its global-routed database ``5_1_grt.odb`` in ``build/s3b``: detailed routing with a last iteration, the final database and GDS, the first whole ``signoff run`` in modes ``func`` and ``shift`` at SS, TT and FF, the project's own checks on the final results, and an ECO stage on the routed database. RTL of ``645b05c``; the scripts of each step are named with it. Detailed routing and the ECO stage ran on eight threads, the rest on four.
+
+Detailed routing
+----------------
+
+The stage now stops after its ninth iteration (``-droute_end_iter 8``; the router counts from 0) and writes a DRC report at each (commit ``3bb8e08``). From the same database and thread count it repeated route-3's first run exactly, iteration by iteration (20,784, 3,390, 2,675, 140, 68, 50, 49, 49, then 39), and took 7,594 s in all (``logs/stage_times.txt``; the router's own count is 1 h 59 min 52 s, 25.3 GB at its peak)::
+
+   [INFO DRT-0199]   Number of violations = 39.
+   Total wire length = 552334 um.   (M2 94,958, M3 153,144, M4 127,097, M5 65,820, M6 98,019, M7 13,294)
+   Total number of vias = 693468.
+   [INFO ANT-0002] Found 0 net violations.
+
+The 39 markers of ``route_drc.rpt``:
+
+================ ===== =============================================================================
+rule             count where
+================ ===== =============================================================================
+Rect Only        33    M4 27 and M5 12 in all; at the vias of ``clknet_0_core_clk``, ``clknet_1_0__leaf_core_clk``, ``clknet_1_1_0_core_clk_regs`` and ``core_clk``, three markers a via
+Metal Spacing    5     M4, ``clknet_0_core_clk`` against VDD and VSS at (83.6 to 89.0, 65.4 to 65.6) um, and ``walk_engine/bank_rdata[293]`` against VDD beside it
+Lef58EolKeepOut  1     M4, ``walk_engine/bank_rdata[293]`` against VDD at (88.9, 65.1) um
+================ ===== =============================================================================
+
+Every marker lies on a net of the clock trunk, which global routing gives a rule of double width and double spacing, or beside one. The wide wire and the via's enclosure together make a shape that is not a rectangle (LEF58_RECTONLY on M4 and M5). The sign-off deck finds the same wires again from its side: M4, M5 and M6 W.3 (a width of twice the minimum is barred) and M4, M5 AUX.3 (bends) below.
+
+Extraction
+----------
+
+The first extraction of the routed database gave a setup slack of +54.3 ps and a hold slack of -101.3 ps, which were wrong: ``read_spef`` had annotated none of the nets of a unit. The block is one flat module whose names keep their units' prefixes (``walk_engine/_7732_``), and the reader takes each ``/`` for a module boundary::
+
+   [WARNING STA-1648] .../5_2_route.spef line 148550, instance walk_engine/_7732_:A1 not found.
+   [WARNING STA-1648] message limit (1000) reached. This message will no longer print.
+   Found 49414 unannotated drivers.
+   Found 6372 partially unannotated drivers.
+
+Escaping the ``/`` in the names did not help; writing the SPEF with ``|`` as its divider and reading it with the reader's divider set to that left 426 drivers without parasitics (nets with no wire). ``flow/scripts/spef.tcl`` does this for every stage and own check that reads a SPEF, and stops when more than 1,000 drivers are left bare; it stopped on the routed database's first SPEF (divider ``/``, 49,414 bare). Extraction also drops the router's patches from the database in memory, so the final stage writes its database, DEF and netlist before it extracts, and the ECO stage reads a SPEF written in a session of its own (commits ``e420480``, ``35536f3``).
+
+With the SPEF read in full, the routed database before any ECO has -76.6 ps of setup slack at SS (TNS -42,716.4 ps) and -17.1 ps of hold slack at FF. Sign-off's own extraction gives the same setup figure to 0.1 ps (below).
+
+Final database and GDS before the ECO stage
+-------------------------------------------
+
+The final stage (fill of both threshold-voltage flavours, since the legaliser fills beside each cell with its own flavour and stopped with DPL-0050 on the LVT fill alone) and the GDS ran on a copy of the routed database in ``build/s4pre`` (227 s for both), so that the whole sign-off run could start while the ECO stage ran.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/yarkergate_mag.toml -j 6`` on that final database and GDS (``build/flow`` pointing at ``build/s4pre``; first without ``--record``, 2,735 s, then with it): 23 checks pass, 4 have nothing to judge (frozen, antenna, levels, faults), and 6 fail, each with a row in ``signoff/pending``:
+
+=========== ============================================================================================================
+check       result
+=========== ============================================================================================================
+slack       setup at SS -76.6 ps (1,210 of 19,295 endpoints, 42.72 ns in all), ``walk_engine/bank[0].compare/read_owner[1]`` to ``out_terminal``; setup met at TT (+129.5 ps) and FF, and in mode ``shift`` (+677.1 ps at SS). Hold -17.1 ps at FF (300 endpoints), -15.6 at SS, -12.1 at TT, the same in both modes: walk-context key registers fed by the miss queue's head entry
+electrical  slew at SS: 14 pins over 320 ps, worst 343.6 ps at two fan-out buffers of a compare unit's ``read_owner``; 5 at TT and FF
+clocks      clock slew at TT: 31 register clock pins over 60 ps, worst 115.9 ps (range-cache entry 11); port skew at SS: walk context 3's ``key_first[18]`` at 361.8 ps against a mean of 306.1 ps over 708 port registers (55.7 ps for 47.15 ps)
+routing     the router's 39 markers above: ``rules/Rect_Only/M4`` 21, ``rules/Rect_Only/M5`` 12, ``rules/Metal_Spacing/M4`` 5, ``rules/Lef58EolKeepOut/M4`` 1; no opens, shorts or wires outside the die
+drc         31 markers in 5 rules that stock blocks don't break: M4.W.3 13, M4.AUX.3 10, M5.AUX.3 4, M5.W.3 2, M6.W.3 2, all at the trunk's wires; 71,145 markers in 20 rules that stock blocks break too are not judged; 79 of 391 windows
+ir          3.45% on VDD (24.2 mV) and 3.28% on VSS (22.9 mV) at 47.25 mW, for 2.4%, worst at ``clkbuf_sram_5`` (99.1, 162.3) um
+=========== ============================================================================================================
+
+Passing, among others: lvs (7 of 7), equiv (6 of 6), gatesim (24 of 24), bench (16 of 16), mutants, coverage, crossings (9 of 9), sdc, constrained, exceptions, corners, parasitics, placement, macros, grid, power (47.25 mW: macros 28.04, switching 8.29, internal 12.29, leakage 1.78, clock 6.82), goals.
+
+Figures of the run: 57,687 placed cells, 8,306.5 um2 of cells, 58.5% utilisation, 552,334 um of signal wire, 693,468 vias, clock latency 306.1 ps at SS (226.1 ps at TT), clock skew 100.1 ps, 8,765 registers.
+
+Causes and next steps, miss by miss:
+
+* Setup. The compare units' paths from ``read_owner`` run through two placement buffers of up to 145 ps at SS (an SLVT BUFx12f behind an INVx5 driving 43 fF) into the outcome registers, and the outcome registers feed the miss queue 40 to 110 ps before their own clock. The ECO stage's repair on the extracted wires takes -76.6 ps to -50.5 ps (below); the rest needs the outcome registers clocked near their loads, in the tree stage.
+* Hold. The repair at global route worked on estimated wires; the ECO stage repairs on the extracted ones.
+* Clock slew. Five range-cache entry leaves (a BUFx12 and 15 registers each) have their registers far apart, and the far pins' slew follows the wire. ``flow/scripts/leaf_split.tcl`` gives such a leaf a copy of its buffer at the centre of its far registers, at the leaf's own level of the tree; read on this database, 13 leaves exceed 60 ps of slew or 20 ps of arrival spread at SS (5 over 75 ps, 2 over 90 ps). It is not yet in a stage.
+* Port skew. The one late port register sits on a late leaf of walk context 3's gate; the leaf split does not reach it.
+* Routing and drc. All at the trunk's double-width wires; the ECO stage reroutes the trunk at default width with double spacing.
+* IR. The drop over the logic is 5 to 11 mV; it rises to 24 mV in the 15 um channels between the north banks, where the SRAM clock buffers sit and the M5 straps at 10.8 um pitch leave each row of the channel one or two feeds. Denser straps over the channels change the grid stage and every stage after it.
+
+Own checks on the final results
+-------------------------------
+
+``make own-checks`` and ``make scan-flush-final`` on ``build/s4pre`` (IR at 59.1 mW, 1.25 times the run's 47.25 mW):
+
+================================ ==========================================================================================
+check                            result
+================================ ==========================================================================================
+netlist (four-state, Icarus)     PASS: 5 control outputs known in 700 core and 264 fabric cycles, 4 reads answered
+port clocks SS, TT, FF           PASS: every port register within 30 ps of its clock's mean (SS: 623 core_clk registers, 295.6 to 350.3 ps, mean 323.5 ps)
+cells                            FAIL: 24 dont-use cells, NAND2xp67_ASAP7_75t_SL 23 and NOR2x1p5_ASAP7_75t_SL 1; utilisation 58.2%, SLVT 1.3% of the cell area
+ir drop                          PASS: VDD 2.73%, VSS 2.64% at 59.1 mW, limit 3.0% a rail
+scan flush                       SCAN_FLUSH_RESULT
+================================ ==========================================================================================
+
+Three weaknesses of the own checks show against sign-off here, and stay listed:
+
+* The port-register check finds 623 ``core_clk`` port registers where sign-off counts 708, and passes at SS where sign-off finds walk context 3's ``key_first[18]`` 55.7 ps off the mean; the registers that it misses are not yet known.
+* The IR check gives 2.73% at 1.25 times the power where sign-off gives 3.45% at the power itself: it spreads the power differently (the SRAMs' share in particular) and understates the drop in the bank channels.
+* The dont-use cells come from timing repair: the first appears in the tree stage's database (one NAND2xp67 and one NOR2x1p5, both SLVT), 18 after the repair following the tree and 23 after global route, although every stage bars ``*xp*_ASAP7*`` and ``*x1p*_ASAP7*`` with ``set_dont_use``; the repair's threshold-voltage swap is the likely source and has not been isolated. They stay in the database until an ECO swaps them.
+
+ECO stage
+---------
+
+ECO_SECTION
