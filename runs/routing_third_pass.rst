@@ -116,7 +116,7 @@ At the seventh and eighth iterations the router held 49 violations, 41 of them R
    Rect Only            6      2     21     12
    eolKeepOut           0      0      1      0
 
-The stage sets no last iteration, so the router goes on until none is left or to its 64th iteration, and it writes its database and DRC report only at the end; it was still running when this record was written, so there is no routed database, and fill, the final database and netlist, extraction, the GDS, the flush and four-state simulation of the final netlist, the own checks on the final results and the whole ``signoff run`` have no result here. The next pass sets a last iteration and a DRC report at each step (``-droute_end_iter``, ``-drc_report_iter_step``), reads where the 49 lie, and clears them by an ECO stage on the routed database.
+The stage sets no last iteration, so the router goes on until none is left or to its 64th iteration, and it writes its database and DRC report only at the end; it was still running when this record was written, so there is no routed database, and fill, the final database and netlist, extraction, the GDS, the flush and four-state simulation of the final netlist, the own checks on the final results and the whole ``signoff run`` have no result here. The next pass sets a last iteration and a DRC report at each step (``-droute_end_iter``, ``-drc_report_iter_step``), reads where the 49 lie, and clears them by an ECO stage on the routed database. That continuation, with the whole sign-off run, is recorded in Detailed routing, ECO and whole sign-off run.
 
 ``make signoff`` from a clean checkout
 --------------------------------------

@@ -48,7 +48,7 @@ The final stage (fill of both threshold-voltage flavours, since the legaliser fi
 Whole sign-off run
 ------------------
 
-``signoff run signoff/yarkergate_mag.toml -j 6`` on that final database and GDS (``build/flow`` pointing at ``build/s4pre``; first without ``--record``, 2,735 s, then with it): 23 checks pass, 4 have nothing to judge (frozen, antenna, levels, faults), and 6 fail, each with a row in ``signoff/pending``:
+``signoff run -j 6`` on that final database and GDS, with the project's configuration and its ``[files]`` pointed at ``build/s4pre`` (2,735 s, without ``--record``): 23 checks pass, 4 have nothing to judge (frozen, antenna, levels, faults), and 6 fail besides ``record``, which wants a recorded run. Each miss got a row in ``signoff/pending`` (commit ``dc0d92e``). A recorded run on the same files was stopped part-way, with the same results so far, once the ECO stage's GDS was ready:
 
 =========== ============================================================================================================
 check       result
@@ -72,7 +72,7 @@ Causes and next steps, miss by miss:
 * Clock slew. Five range-cache entry leaves (a BUFx12 and 15 registers each) have their registers far apart, and the far pins' slew follows the wire. ``flow/scripts/leaf_split.tcl`` gives such a leaf a copy of its buffer at the centre of its far registers, at the leaf's own level of the tree; read on this database, 13 leaves exceed 60 ps of slew or 20 ps of arrival spread at SS (5 over 75 ps, 2 over 90 ps). It is not yet in a stage.
 * Port skew. The one late port register sits on a late leaf of walk context 3's gate; the leaf split does not reach it.
 * Routing and drc. All at the trunk's double-width wires; the ECO stage reroutes the trunk at default width with double spacing.
-* IR. The drop over the logic is 5 to 11 mV; it rises to 24 mV in the 15 um channels between the north banks, where the SRAM clock buffers sit and the M5 straps at 10.8 um pitch leave each row of the channel one or two feeds. Denser straps over the channels change the grid stage and every stage after it.
+* IR. The drop over the logic is 5 to 11 mV; it climbs along the 15 um channel between the north banks to 24 mV at its north end, beside the SRAM clock buffer ``clkbuf_sram_5`` (``runs/ir_vdd_route3.png``, ``runs/ir_vss_route3.png``, drawn by ``scripts/drop_map.py`` from sign-off's voltages after the ECO stage, colour scale 0 to 24.5 mV). Why the channel's rows are fed so poorly there (straps cut at the banks' halos, or too few vias to the rails) has not yet been read from the grid; any change is to the grid stage and every stage after it.
 
 Own checks on the final results
 -------------------------------
@@ -86,7 +86,7 @@ netlist (four-state, Icarus)     PASS: 5 control outputs known in 700 core and 2
 port clocks SS, TT, FF           PASS: every port register within 30 ps of its clock's mean (SS: 623 core_clk registers, 295.6 to 350.3 ps, mean 323.5 ps)
 cells                            FAIL: 24 dont-use cells, NAND2xp67_ASAP7_75t_SL 23 and NOR2x1p5_ASAP7_75t_SL 1; utilisation 58.2%, SLVT 1.3% of the cell area
 ir drop                          PASS: VDD 2.73%, VSS 2.64% at 59.1 mW, limit 3.0% a rail
-scan flush                       SCAN_FLUSH_RESULT
+scan flush                       PASS: 16 of 16 chains, 1,154 shift cycles (314 s)
 ================================ ==========================================================================================
 
 Three weaknesses of the own checks show against sign-off here, and stay listed:
@@ -98,4 +98,45 @@ Three weaknesses of the own checks show against sign-off here, and stay listed:
 ECO stage
 ---------
 
-ECO_SECTION
+``flow/scripts/eco_extract.tcl`` (139 s) extracts the routed database in a session of its own, and ``flow/scripts/eco_route.tcl`` (5,036 s on eight threads, commits ``be63166`` to ``35536f3``) reads that SPEF and then:
+
+1. repairs slew, setup and hold on the extracted wires, with the enable ``scan_en`` left free so that shift paths get hold repair, as at the earlier stages;
+2. legalises with every unchanged cell locked, so that only new and resized cells move (up to 6.9 um);
+3. reroutes every net whose pins changed, moved or are new, every net that the router's report names, and the 14 trunk nets, which it gives a rule of double spacing at the default width (``clock_trunk_spaced``), keeping every other wire: incremental global routing, then detailed routing.
+
+=========================================== =========================================================================
+step                                        result
+=========================================== =========================================================================
+routed database, extracted                  setup -76.6 ps at SS (TNS -42,716.4 ps), hold -17.1 ps at FF (sign-off's figures on the same layout)
+slew repair                                 2 buffers
+setup repair                                -76.6 to -50.5 ps (TNS -11,980.1 ps, 878 endpoints): 457 cells resized (435 of them to the other threshold voltage, 22 up), 5 clones, 22 pin swaps
+hold repair                                 638 buffers, worst hold +5.0 ps after it
+nets rerouted                               2,466 changed by the repair, 3 named by the router's report, 14 of the trunk
+detailed routing                            3,406, 226, 134, then 0 violations, in 26.6, 28.6, 4.6 and 2.4 minutes; 552,906 um, 696,793 vias
+after the ECO, extracted                    setup -52.3 ps at SS (TNS -29,499.9 ps), hold +3.4 ps; one pin 1.2 ps over the slew limit
+final stage (fill, extraction)              setup -52.3 ps (TNS -30,277.7 ps); 235 s
+=========================================== =========================================================================
+
+The router's first two iterations still work over the whole die, whatever is left to route: 55 of the 62 minutes. Setup lost 1.8 ps and 17.5 ns of TNS between the repair's estimate and the extraction of the rerouted layout: the repair ran on the extracted wires of the old nets, and on none for the new ones.
+
+A first attempt of the stage stopped in incremental global routing with congestion (GRT-0116) after a repair on the unannotated SPEF had changed 3,747 nets and added 1,895 hold buffers; with the SPEF read in full the repair changed 2,466 nets, and incremental global routing finished without a message and wrote no congestion report. The stage now leaves any congestion to the router (``-allow_congestion``) and writes its report.
+
+Whole sign-off run after the ECO stage
+--------------------------------------
+
+``signoff run signoff/yarkergate_mag.toml -j 8 --record`` on the ECO stage's final database and GDS (``build/flow`` pointing at ``build/s3b``). Its first pass (1,934 s) ended SIGNOFF FAIL only on two pending rows under which nothing failed any more (hold, and port skew, which the trunk's new rule had brought to 47.07 ps for 47.15 ps); they were removed and the run repeated with ``--record``: RECORDED_VERDICT
+
+=========== ============================================================================================================
+check       result after the ECO stage
+=========== ============================================================================================================
+slack       setup at SS -52.3 ps (1,156 of 19,295 endpoints, 29.51 ns in all), ``walk_engine/bank[1].compare/out_terminal`` to ``miss_queue/store_entry[776]``; +153.7 ps at TT and +677.1 ps in mode ``shift`` at SS. Hold met at every corner in both modes, worst +4.3 ps (FF), +8.6 ps (SS), +7.5 ps (TT). Pending
+electrical  slew at SS: one pin, ``walk_engine/_8175_/B``, 321.2 ps for 320 ps. Pending
+clocks      clock slew at TT: 31 pins over 60 ps, worst 116.75 ps (range-cache entry 11), pending; port skew 47.07 ps for 47.15 ps, passes
+routing     passes: no marker, no open, short or wire outside the die
+drc         passes: no marker in the rules that stock blocks don't break; 71,119 markers in 20 rules that they do break are not judged
+ir          3.45% on VDD (24.2 mV) and 3.28% on VSS (22.9 mV) at 47.31 mW, for 2.4%. Pending
+=========== ============================================================================================================
+
+Everything else passes: lock, design, size, structure, bench, placement, coverage, crossings, grid, equiv, parasitics, corners, lvs, power, rtl, macros, gatesim, exceptions, constrained, sdc, mutants, goals; frozen, antenna, levels and faults have nothing to judge. Figures: 58,332 placed cells, 8,355.0 um2 of cells, 58.7% utilisation, 552,906 um of signal wire, 696,793 vias, clock latency 298.7 ps at SS, clock skew 108.8 ps, power 47.31 mW at TT (macros 28.04, internal 12.33, switching 8.30, clock 6.82, leakage 1.78); the SRAM views are typical-only placeholders, so the power, the IR drop and every path through an SRAM are estimates.
+
+Own checks on the ECO stage's final results (``make own-checks``, ``make scan-flush-final``): the four-state netlist simulation, the port-register check at SS, TT and FF, the IR check (VDD 2.73%, VSS 2.64% at 59.1 mW) and the scan flush (16 of 16 chains) pass; the cell check fails on 38 dont-use cells (NAND2xp67_ASAP7_75t_SL 37, NOR2x1p5_ASAP7_75t_SL 1), 14 more than before, from the ECO stage's threshold-voltage swaps. The layout picture of the routed block is ``runs/routed.png``.

@@ -2,13 +2,13 @@
 
 `yarkergate_mag` is the remote-memory-access protection checker of a supercomputer NIC, one per host port. It checks every inbound put, get and atomic against the regions that its job has registered before DMA touches host memory: a fully associative cache of range-match entries answers hits in five cycles, and eight walk contexts search each job's binary tree of regions in eight node banks on a miss. Granted accesses are counted per region until the DMA engine completes them, so that a deregistration can post its completion event only once nothing is outstanding. It is one flat block in ASAP7 at 1.06 GHz (0.943 ns) with 13 SRAM macros, configured and fed by firmware over an AHB-Lite slave on a 400 MHz fabric clock.
 
-![placed block](runs/placed.png)
+![routed block](runs/routed.png)
 
-The placed block of run `place-24b` (commit `e9bafa4`): the eight node banks along the north edge in four mirrored pairs, the walk engine (purple) in their channels and below them, the range cache (blue) and request unit (orange) beside the request pins on the west edge, the miss queue (red), verdict unit (green), count macros and counters (brown) on the south edge, and the AHB slave and clock-domain crossing in the north-west corner.
+The routed block of run `route-3` after its ECO stage (commit `35536f3`; the cells, coloured by unit, without the fill): as placed in `place-24b` (commit `e9bafa4`, runs/placed.png), the eight node banks along the north edge in four mirrored pairs, the walk engine (purple) in their channels and below them, the range cache (blue) and request unit (orange) beside the request pins on the west edge, the miss queue (red), verdict unit (green), count macros and counters (brown) on the south edge, and the AHB slave and clock-domain crossing in the north-west corner.
 
 ## Targets and measured results
 
-The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of commit `267fb33`) takes it from synthesis through scan stitching, a designed clock tree, repair and global routing into detailed routing, which routed every worker box and came down to 49 violations (Rect Only on M2 to M5, spacing on M4) by its seventh iteration and 22 by its sixteenth; with no last iteration set it was still running at the time of this record, so there is no routed database, GDS or whole `signoff run` yet (runs/routing_third_pass.rst). Route-2's detailed-routing stop (DRT-0255 at banks 5, 6 and 7) was traced to SRAM pins off the M4 tracks with an M5 track across them, and every macro now sits on the track grids (runs/routing_second_pass.rst).
+The design is **not signed off**. Run `route-3` (RTL of `645b05c`) is routed to a GDS and has had its first whole `signoff run` in modes `func` and `shift` at SS, TT and FF (scripts of commit `35536f3`, sign-off recorded in `runs/signoff.csv`): routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and 20 other checks pass, and four misses stand in `signoff/pending`: setup at SS (-52.3 ps), one pin 1.2 ps over the slew limit, clock slew at 31 register pins (116.75 ps for 60 ps at TT), and static IR drop (3.45% for 2.4%) at one channel between the north banks (runs/signoff_first_pass.rst). Detailed routing left 39 markers, all at the clock trunk's double-width wires; an ECO stage on the routed database repaired timing on the extracted wires and rerouted the changed nets and the trunk at default width, after which the router and the sign-off deck find none.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
@@ -19,17 +19,17 @@ The design is **not signed off**. Run `route-3` (RTL of `645b05c`, scripts of co
 | miss throughput, level-order nodes | at most 3.0 | 2.847 | bench `test=workload_level`, `7589d59` |
 | walks that all end on level 12 (reported) | none | 3.43 | bench `test=deep`, `7589d59` |
 | core clock at SS with OCV, placed | 0.943 ns, within 47 ps at placement | worst path +1.2 ps (ideal clocks); -2.5 ps (TNS -14.7 ps) with `core_ready` registered | `place-24b`, `e9bafa4`; `place-24c`, `645b05c` |
-| core clock at SS, routed | slack not negative | not routed; -54.3 ps (TNS -26,733.6 ps) with global-route parasitics | `route-3`, `267fb33` |
-| hold at FF, routed | slack not negative | not routed; +2.5 ps with global-route parasitics (-0.9 ps at SS) | `route-3`, `267fb33` |
-| placed cells | about 50,000 | 49,984 (and 3,761 taps and end caps) placed; 57,687 after the tree and the repairs | `route-3`, `1fb87ef`, `267fb33` |
+| core clock at SS, routed | slack not negative | -52.3 ps (TNS -29.5 ns, 1,156 endpoints) after the ECO stage; -76.6 ps before it | `route-3`, `35536f3`, whole `signoff run` |
+| hold at FF, routed | slack not negative | +4.3 ps at FF, +8.6 ps at SS, +7.5 ps at TT, both modes | `route-3`, `35536f3`, whole `signoff run` |
+| placed cells | about 50,000 | 49,984 (and 3,761 taps and end caps) placed; 58,332 routed, after the tree, the repairs and the ECO stage | `route-3`, `1fb87ef`, `35536f3` |
 | `CACHE_ENTRIES` | 24 to 48 | 24 (32 gave 55,825 synthesised cells) | synthesis, `7589d59` |
-| utilisation | 56% | 55.9% at the floorplan, 56.6% placed, 59% after global-route repair | `route-3` |
+| utilisation | 56% | 55.9% at the floorplan, 56.6% placed, 58.7% routed | `route-3`, whole `signoff run` |
 | outline | about 1.4:1, at least 212 um wide | 228.96 x 164.97 um (1.39:1) | `route-3`, `1fb87ef` |
-| SLVT share | at most 32% | 2.3% by area (1,677 cells) after global-route repair | `route-2`, own cell check |
-| signal layers | M1 to M7 | M2 to M7 in every stage | `make check-plan`, `route-2` |
-| peak power (estimate) | none | 35.7 mW at TT, of which 10.7 mW logic (ideal clocks, no wires) | power run, netlist of `47ca363` (32 cache entries) |
-| static IR drop at 1.25 times peak power | 3% a rail (2.4% at peak) | 1.73% VDD, 1.80% VSS at 44.6 mW, fed only at the bumps, on the global-routed grid (estimate: the check failed, since 2,189 cells that the global-route repair added, 0.14 mW, were not yet on the supply) | `route-2`, own IR check |
-| DRC, LVS, routing, antennas | clean | not run: detailed routing unfinished, 49 router violations from its seventh iteration on | `route-3`, `33cd268` |
+| SLVT share | at most 32% | 1.9% by area (1,452 of 58,332 cells) routed; 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) from timing repair, a listed miss of the own cell check | `route-3`, `35536f3`, own cell check |
+| signal layers | M1 to M7 | M2 to M7 (M2 94,958 um to M7 13,294 um before the ECO stage), M8 and M9 power only | `route-3`, whole `signoff run` |
+| peak power (estimate) | none | 47.31 mW at TT over the peak workload, of which 28.04 mW in the 13 SRAMs (the specification's per-macro figures and the views' own power) | `route-3`, whole `signoff run` |
+| static IR drop | 2.4% a rail at peak power (3% at 1.25 times) | sign-off: 3.45% VDD, 3.28% VSS at 47.31 mW, fed only at the bumps, worst at the north end of the channel between two north banks (estimate: typical-only SRAM views); own check: 2.73% VDD, 2.64% VSS at 59.1 mW, which understates the channel | `route-3`, `35536f3` |
+| DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass after the ECO stage (39 router markers and 31 deck markers before it, at the trunk's double-width wires); the kit has no antenna rules | `route-3`, `35536f3`, whole `signoff run` |
 
 Bench figures are from `signoff run signoff/yarkergate_mag.toml --only lock,design,bench` on commit `7589d59`, and are the same with the mutant check on `e9bafa4`. The power figures are estimates: the SRAM power is the specification's per-macro figure (24.9 mW), and the kit's SRAM views are typical-only placeholders.
 
@@ -45,14 +45,20 @@ Closed:
 - Route-2's detailed-routing stop is explained and removed: the SRAM pins, 24 nm squares on M4, lay 6 nm off their tracks with an M5 track across them at banks 5, 6 and 7; every macro is now placed with its pin centres on M4 tracks and its first M5 track 32 nm inside the pin edge, and the floorplan check allows those moves (up to 0.1 um) and refuses a bank 0.2 um off its edge.
 - Synthesis without the kit's adder map: the request unit's length decrement is no longer a ripple of half adders (49,839 cells, 4% fewer).
 - The project's own checks, each seen to fail on its bad inputs: floorplan, scan flush, four-state reset simulation of the netlist, port-register clocks, cells (utilisation, SLVT share, dont-use cells), static IR drop with drop maps, and the SRAM view generator.
+- Route-3 is routed to a GDS: detailed routing with a last iteration (39 markers, all at the clock trunk's double-width wires), then an ECO stage on the routed database that repairs timing on the extracted wires and reroutes the changed nets and the trunk at default width with double spacing (0 markers). The first whole `signoff run` in both modes at SS, TT and FF is recorded (`runs/signoff.csv`), and every miss has a row in `signoff/pending`; routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and hold pass (runs/signoff_first_pass.rst).
+- The flow's SPEF is read in full: the flat block's names keep their units' prefixes, which `read_spef` took for modules (49,414 drivers without parasitics); the SPEF is now written with `|` as divider, and a read that leaves more than 1,000 drivers bare stops. Its own extraction then gave the same setup slack as sign-off's to 0.1 ps.
+- On the final netlist: the scan flush (16 of 16 chains), the four-state reset simulation, the port-register check at SS, TT and FF, and the own IR check pass.
+- RTL freeze at commit `645b05c`: the RTL has not changed since, and later changes need a reason from a report, a review or a failing test.
 
 Open:
-- Setup with global-route parasitics is -54.3 ps (TNS -26,733.6 ps, `route-3`). Every failing path starts at a compare unit's outcome registers, which lie over about 90 by 80 um below one clock gate and eight leaf buffers and are clocked up to 407 ps, against 163 ps at the walk contexts' gate pins and about 300 ps at the miss queue (274 ps of setup skew). Next: clock the outcome registers near their loads (a gate copy, or a leaf buffer, per cluster placed with its registers), then an ECO stage on the routed database for what remains.
-- Four bank clocks end at 346 to 372 ps (the other SRAMs 317 to 342 ps): their estimated arrivals rise once the feed buffers are legalised, and feeding them after legalisation left bank 1 at 373 ps, so the next pass should reserve the buffers' sites beside the pins and read the arrivals after legalisation. Hold repair then needs more buffers at those banks' inputs (4,892 after the tree, against 3,414 in route-2).
-- Hold repair holds its worst slack for 1,600 iterations on single shift-path endpoints while it lowers the total; setup repair's last-gasp phase is skipped for the same reason.
-- Detailed routing held 49 violations (41 Rect Only on M2 to M5, 7 spacing on M4) at its seventh iteration and 22 at its sixteenth, with no last iteration set; next: `-droute_end_iter` with a DRC report at each step, then an ECO stage on the routed database.
-- The whole `signoff run` in both modes at SS, TT and FF, with every miss in `signoff/pending`; the flush and four-state simulation of the final netlist and the IR check on the final grid (see runs/routing_third_pass.rst for what ran).
-- `make signoff` from a clean checkout reproduced `route-3` exactly through global routing (same netlist, same figures) but was stopped at detailed routing; RTL freeze is not declared.
+- Setup at SS is -52.3 ps after the ECO stage (TNS -29.5 ns, 1,156 endpoints): the compare units' outcome registers, clocked up to 110 ps after their loads below one gate and eight spread leaf buffers, into the miss queue, and the compare units' `read_owner` fan-out into them. Next: clock the outcome registers near their loads in the tree stage.
+- Clock slew at TT: 31 register clock pins over 60 ps (116.75 ps) on five range-cache entry leaves whose registers lie far apart. `flow/scripts/leaf_split.tcl` splits such leaves by a copy of their buffer beside the far registers; it is not yet in a stage.
+- Static IR drop: 3.45% on VDD and 3.28% on VSS for 2.4%, only at the north end of the channel between two north banks (elsewhere 5 to 11 mV, under 1.6%); the cause in the grid is not yet read. The own IR check passes there (2.73% at 1.25 times the power) and so understates it: a listed weakness of the check.
+- One pin 1.2 ps over the slew limit (321.2 ps for 320 ps at SS), from the ECO stage's own new nets.
+- 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair although every stage bars them; the own cell check fails on them.
+- The own port-register check counts 623 core port registers where sign-off counts 708; which it misses is not yet known.
+- The ECO stage's detailed routing runs its first two iterations over the whole die (55 of its 62 minutes).
+- `make signoff` from a clean checkout has run through global routing only (session of route-3: same netlist and figures); the later stages have run once, in the build folder of route-3, with their stage times in the records.
 
 ## Building and testing
 
@@ -69,7 +75,7 @@ Tools, all installed on the build machine: the `signoff` command (the project's 
 | `make power` | power of the synthesised netlist at the peak workload's activity |
 | `make picture` | draws `runs/placed.png` from the placed database |
 | `make stitch`, `make scan-flush` | scan chains stitched by location after placement, and the shift simulation through every chain (Icarus, about five minutes) |
-| `make flat`, `make cts`, `make route`, `make final`, `make gds` | one flat module, the clock tree and its repair, global and detailed routing, fill and the final database and netlist, and the GDS from the flow's streaming |
+| `make flat`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | one flat module, the clock tree and its repair, global and detailed routing, the ECO stage on the routed database (extraction, timing repair, rerouting of the changed nets, the router's marked nets and the clock trunk), fill and the final database, netlist and SPEF, and the GDS from the flow's streaming |
 | `make scan-flush-final` | the same shift simulation on the final netlist |
 | `make signoff` | everything to the GDS, then the whole `signoff run` and the project's own checks (`make own-checks`) |
 | `make own-checks`, `make own-check-cases` | the four-state reset simulation of the final netlist, port-register clock latency at SS, TT and FF, utilisation and SLVT share, and static IR drop with its drop maps; and each check against its bad inputs |
