@@ -72,7 +72,7 @@ Causes and next steps, miss by miss:
 * Clock slew. Five range-cache entry leaves (a BUFx12 and 15 registers each) have their registers far apart, and the far pins' slew follows the wire. ``flow/scripts/leaf_split.tcl`` gives such a leaf a copy of its buffer at the centre of its far registers, at the leaf's own level of the tree; read on this database, 13 leaves exceed 60 ps of slew or 20 ps of arrival spread at SS (5 over 75 ps, 2 over 90 ps). It is not yet in a stage.
 * Port skew. The one late port register sits on a late leaf of walk context 3's gate; the leaf split does not reach it.
 * Routing and drc. All at the trunk's double-width wires; the ECO stage reroutes the trunk at default width with double spacing.
-* IR. The drop over the logic is 5 to 11 mV; it climbs along the 15 um channel between the north banks to 24 mV at its north end, beside the SRAM clock buffer ``clkbuf_sram_5`` (``runs/ir_vdd_route3.png``, ``runs/ir_vss_route3.png``, drawn by ``scripts/drop_map.py`` from sign-off's voltages after the ECO stage, colour scale 0 to 24.5 mV). Why the channel's rows are fed so poorly there (straps cut at the banks' halos, or too few vias to the rails) has not yet been read from the grid; any change is to the grid stage and every stage after it.
+* IR. The drop over the logic is 5 to 11 mV; it climbs along the 15 um channel between the north banks to 24 mV at its north end, beside the SRAM clock buffer ``clkbuf_sram_5`` (``runs/ir_vdd_route3.png``, ``runs/ir_vss_route3.png``, drawn by ``scripts/drop_map.py`` from sign-off's voltages after the ECO stage, colour scale 0 to 24.5 mV). Read from the final database's VDD wires in that channel (x 98.2 to 113.2 um between banks 2 and 3): its west M5 strap (x = 99.8 um) ends at the last M6 strap (y = 154.4 um; the M6 pitch of 10.8 um puts no further strap below the core's top at 162.8 um), while its east M5 strap (x = 110.6 um) runs to the top. The rows of the channel's top 8 um near its west side are therefore fed only through their M1 and M2 rails from 11 um away. M5 straps extended to the core edge, or an M6 strap near it, change the grid stage and every stage after it.
 
 Own checks on the final results
 -------------------------------
@@ -93,7 +93,7 @@ Three weaknesses of the own checks show against sign-off here, and stay listed:
 
 * The port-register check finds 623 ``core_clk`` port registers where sign-off counts 708, and passes at SS where sign-off finds walk context 3's ``key_first[18]`` 55.7 ps off the mean; the registers that it misses are not yet known.
 * The IR check gives 2.73% at 1.25 times the power where sign-off gives 3.45% at the power itself: it spreads the power differently (the SRAMs' share in particular) and understates the drop in the bank channels.
-* The dont-use cells come from timing repair: the first appears in the tree stage's database (one NAND2xp67 and one NOR2x1p5, both SLVT), 18 after the repair following the tree and 23 after global route, although every stage bars ``*xp*_ASAP7*`` and ``*x1p*_ASAP7*`` with ``set_dont_use``; the repair's threshold-voltage swap is the likely source and has not been isolated. They stay in the database until an ECO swaps them.
+* The dont-use cells come from timing repair. The first two (one NAND2xp67 and one NOR2x1p5, both SLVT) are in the database after global placement: ``flow/scripts/global.tcl`` bars SLVT for ``repair_design`` and then lifts that bar with ``unset_dont_use *_ASAP7_75t_SL``, which lifts the ``*xp*`` and ``*x1p*`` bar for SLVT cells too. Later ones appear in stages whose sessions bar them (18 after the repair following the tree, 23 after global route, 38 after the ECO stage); the repair's threshold-voltage swap is suspected there and has not been isolated (``repair_timing -skip_vt_swap`` exists). They stay in the database until an ECO swaps them.
 
 ECO stage
 ---------

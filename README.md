@@ -53,9 +53,9 @@ Closed:
 Open:
 - Setup at SS is -52.3 ps after the ECO stage (TNS -29.5 ns, 1,156 endpoints): the compare units' outcome registers, clocked up to 110 ps after their loads below one gate and eight spread leaf buffers, into the miss queue, and the compare units' `read_owner` fan-out into them. Next: clock the outcome registers near their loads in the tree stage.
 - Clock slew at TT: 31 register clock pins over 60 ps (116.75 ps) on five range-cache entry leaves whose registers lie far apart. `flow/scripts/leaf_split.tcl` splits such leaves by a copy of their buffer beside the far registers; it is not yet in a stage.
-- Static IR drop: 3.45% on VDD and 3.28% on VSS for 2.4%, only at the north end of the channel between two north banks (elsewhere 5 to 11 mV, under 1.6%); the cause in the grid is not yet read. The own IR check passes there (2.73% at 1.25 times the power) and so understates it: a listed weakness of the check.
+- Static IR drop: 3.45% on VDD and 3.28% on VSS for 2.4%, only at the north end of the channel between banks 2 and 3 (elsewhere 5 to 11 mV, under 1.6%), where the channel's west M5 strap ends at the last M6 strap 8 um below the core's top and the rows above are fed through their rails from 11 um away. Next: straps to the core edge, in the grid stage. The own IR check passes there (2.73% at 1.25 times the power) and so understates it: a listed weakness of the check.
 - One pin 1.2 ps over the slew limit (321.2 ps for 320 ps at SS), from the ECO stage's own new nets.
-- 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair although every stage bars them; the own cell check fails on them.
+- 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair; the own cell check fails on them. The first two follow from `flow/scripts/global.tcl`, whose `unset_dont_use *_ASAP7_75t_SL` also lifts the bar on SLVT `*xp*` and `*x1p*` cells; the later ones appear in stages that bar them, and the repair's threshold-voltage swap is suspected.
 - The own port-register check counts 623 core port registers where sign-off counts 708; which it misses is not yet known.
 - The ECO stage's detailed routing runs its first two iterations over the whole die (55 of its 62 minutes).
 - `make signoff` from a clean checkout has run through global routing only (session of route-3: same netlist and figures); the later stages have run once, in the build folder of route-3, with their stage times in the records.
