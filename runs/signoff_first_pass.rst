@@ -140,3 +140,5 @@ ir          3.45% on VDD (24.2 mV) and 3.28% on VSS (22.9 mV) at 47.31 mW, for 2
 Everything else passes: lock, design, size, structure, bench, placement, coverage, crossings, grid, equiv, parasitics, corners, lvs, power, rtl, macros, gatesim, exceptions, constrained, sdc, mutants, goals; frozen, antenna, levels and faults have nothing to judge. Figures: 58,332 placed cells, 8,355.0 um2 of cells, 58.7% utilisation, 552,906 um of signal wire, 696,793 vias, clock latency 298.7 ps at SS, clock skew 108.8 ps, power 47.31 mW at TT (macros 28.04, internal 12.33, switching 8.30, clock 6.82, leakage 1.78); the SRAM views are typical-only placeholders, so the power, the IR drop and every path through an SRAM are estimates.
 
 Own checks on the ECO stage's final results (``make own-checks``, ``make scan-flush-final``): the four-state netlist simulation, the port-register check at SS, TT and FF, the IR check (VDD 2.73%, VSS 2.64% at 59.1 mW) and the scan flush (16 of 16 chains) pass; the cell check fails on 38 dont-use cells (NAND2xp67_ASAP7_75t_SL 37, NOR2x1p5_ASAP7_75t_SL 1), 14 more than before, from the ECO stage's threshold-voltage swaps. The layout picture of the routed block is ``runs/routed.png``.
+
+``make own-check-cases`` on the same results refused 10 of its 11 bad inputs (the two reset-less netlists, the ideal-clock SDC, the SPEF with ``/`` as divider, the three cell edits and the two IR source files). ``tests/cases/clocks/late_port_register.tcl``, which moves the flop behind ``vrd_tag[0]`` onto node bank 2's clock net, passed: after the ECO stage bank 2 is no longer the tree's latest branch (the moved flop reads 350.1 ps against a mean of 323.4 ps). It stays as a listed miss; ``tests/cases/clocks/delayed_port_register.tcl`` puts four buffers ahead of that flop's clock pin instead and is refused (401.9 ps, 78.3 ps off the mean).

@@ -57,6 +57,7 @@ Open:
 - One pin 1.2 ps over the slew limit (321.2 ps for 320 ps at SS), from the ECO stage's own new nets.
 - 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair; the own cell check fails on them. The first two follow from `flow/scripts/global.tcl`, whose `unset_dont_use *_ASAP7_75t_SL` also lifts the bar on SLVT `*xp*` and `*x1p*` cells; the later ones appear in stages that bar them, and the repair's threshold-voltage swap is suspected.
 - The own port-register check counts 623 core port registers where sign-off counts 708; which it misses is not yet known.
+- The port-register check's bad input `late_port_register.tcl` (a flop moved onto bank 2's clock net) no longer fails on the routed database, since bank 2 is no longer the latest branch; it stays as a listed miss beside a new bad input that delays the flop's clock by four buffers and fails.
 - The ECO stage's detailed routing runs its first two iterations over the whole die (55 of its 62 minutes).
 - `make signoff` from a clean checkout has run through global routing only (session of route-3: same netlist and figures); the later stages have run once, in the build folder of route-3, with their stage times in the records.
 
