@@ -29,7 +29,10 @@ set_case_analysis 0 $test_ports
 report_tns -digits 1
 report_wns -digits 1
 
+# Lifting the SLVT bar lifts it for the SLVT *xp* and *x1p* cells too, which then came into route-3 (one
+# NAND2xp67 and one NOR2x1p5), so those are barred again.
 unset_dont_use *_ASAP7_75t_SL
+set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL}
 repair_timing -setup -verbose
 report_tns -digits 1
 report_wns -digits 1
