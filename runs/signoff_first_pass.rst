@@ -93,7 +93,7 @@ Three weaknesses of the own checks show against sign-off here, and stay listed:
 
 * The port-register check finds 623 ``core_clk`` port registers where sign-off counts 708, and passes at SS where sign-off finds walk context 3's ``key_first[18]`` 55.7 ps off the mean; the registers that it misses are not yet known.
 * The IR check gives 2.73% at 1.25 times the power where sign-off gives 3.45% at the power itself: it spreads the power differently (the SRAMs' share in particular) and understates the drop in the bank channels.
-* The dont-use cells come from timing repair. The first two (one NAND2xp67 and one NOR2x1p5, both SLVT) are in the database after global placement: ``flow/scripts/global.tcl`` bars SLVT for ``repair_design`` and then lifts that bar with ``unset_dont_use *_ASAP7_75t_SL``, which lifts the ``*xp*`` and ``*x1p*`` bar for SLVT cells too. Later ones appear in stages whose sessions bar them (18 after the repair following the tree, 23 after global route, 38 after the ECO stage); the repair's threshold-voltage swap is suspected there and has not been isolated (``repair_timing -skip_vt_swap`` exists). They stay in the database until an ECO swaps them.
+* The dont-use cells come from timing repair. The first two (one NAND2xp67 and one NOR2x1p5, both SLVT) are in the database after global placement: ``flow/scripts/global.tcl`` bars SLVT for ``repair_design`` and then lifts that bar with ``unset_dont_use *_ASAP7_75t_SL``, which lifts the ``*xp*`` and ``*x1p*`` bar for SLVT cells too; since commit ``f6a6960`` the stage bars them again, and a placement of the same scan netlist (``place-24d``) has none. Later ones appear in stages whose sessions bar them (18 after the repair following the tree, 23 after global route, 38 after the ECO stage); the repair's threshold-voltage swap is suspected there and has not been isolated (``repair_timing -skip_vt_swap`` exists). They stay in the database until an ECO swaps them.
 
 ECO stage
 ---------

@@ -55,7 +55,7 @@ Open:
 - Clock slew at TT: 31 register clock pins over 60 ps (116.75 ps) on five range-cache entry leaves whose registers lie far apart. `flow/scripts/leaf_split.tcl` splits such leaves by a copy of their buffer beside the far registers; it is not yet in a stage.
 - Static IR drop: 3.45% on VDD and 3.28% on VSS for 2.4%, only at the north end of the channel between banks 2 and 3 (elsewhere 5 to 11 mV, under 1.6%), where the channel's west M5 strap ends at the last M6 strap 8 um below the core's top and the rows above are fed through their rails from 11 um away. Next: straps to the core edge, in the grid stage. The own IR check passes there (2.73% at 1.25 times the power) and so understates it: a listed weakness of the check.
 - One pin 1.2 ps over the slew limit (321.2 ps for 320 ps at SS), from the ECO stage's own new nets.
-- 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair; the own cell check fails on them. The first two follow from `flow/scripts/global.tcl`, whose `unset_dont_use *_ASAP7_75t_SL` also lifts the bar on SLVT `*xp*` and `*x1p*` cells; the later ones appear in stages that bar them, and the repair's threshold-voltage swap is suspected.
+- 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair; the own cell check fails on them. The first two followed from `flow/scripts/global.tcl`, whose `unset_dont_use *_ASAP7_75t_SL` also lifted the bar on SLVT `*xp*` and `*x1p*` cells; that stage bars them again since commit `f6a6960` (a placement of the same scan netlist then has none, and passes the floorplan check and the early sign-off run). The later ones appear in stages that bar them, and the repair's threshold-voltage swap is suspected.
 - The own port-register check counts 623 core port registers where sign-off counts 708; which it misses is not yet known.
 - The port-register check's bad input `late_port_register.tcl` (a flop moved onto bank 2's clock net) no longer fails on the routed database, since bank 2 is no longer the latest branch; it stays as a listed miss beside a new bad input that delays the flop's clock by four buffers and fails.
 - The ECO stage's detailed routing runs its first two iterations over the whole die (55 of its 62 minutes).
