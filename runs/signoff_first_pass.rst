@@ -124,7 +124,7 @@ A first attempt of the stage stopped in incremental global routing with congesti
 Whole sign-off run after the ECO stage
 --------------------------------------
 
-``signoff run signoff/yarkergate_mag.toml -j 8 --record`` on the ECO stage's final database and GDS (``build/flow`` pointing at ``build/s3b``). Its first pass (1,934 s) ended SIGNOFF FAIL only on two pending rows under which nothing failed any more (hold, and port skew, which the trunk's new rule had brought to 47.07 ps for 47.15 ps); they were removed and the run repeated with ``--record``: RECORDED_VERDICT
+``signoff run signoff/yarkergate_mag.toml -j 8 --record`` on the ECO stage's final database and GDS (``build/flow`` pointing at ``build/s3b``). Its first pass (1,934 s) ended SIGNOFF FAIL only on two pending rows under which nothing failed any more (hold, and port skew, which the trunk's new rule had brought to 47.07 ps for 47.15 ps); they were removed and the run repeated with ``--record`` (1,863 s): ``SIGNOFF OPEN yarkergate_mag (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record``. Its figures are in ``runs/signoff.csv``.
 
 =========== ============================================================================================================
 check       result after the ECO stage

@@ -8,7 +8,7 @@ The routed block of run `route-3` after its ECO stage (commit `35536f3`; the cel
 
 ## Targets and measured results
 
-The design is **not signed off**. Run `route-3` (RTL of `645b05c`) is routed to a GDS and has had its first whole `signoff run` in modes `func` and `shift` at SS, TT and FF (scripts of commit `35536f3`, sign-off recorded in `runs/signoff.csv`): routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and 20 other checks pass, and four misses stand in `signoff/pending`: setup at SS (-52.3 ps), one pin 1.2 ps over the slew limit, clock slew at 31 register pins (116.75 ps for 60 ps at TT), and static IR drop (3.45% for 2.4%) at one channel between the north banks (runs/signoff_first_pass.rst). Detailed routing left 39 markers, all at the clock trunk's double-width wires; an ECO stage on the routed database repaired timing on the extracted wires and rerouted the changed nets and the trunk at default width, after which the router and the sign-off deck find none.
+The design is **not signed off**. Run `route-3` (RTL of `645b05c`) is routed to a GDS and has had its first whole `signoff run` in modes `func` and `shift` at SS, TT and FF (scripts of commit `35536f3`; sign-off verdict SIGNOFF OPEN, figures recorded in `runs/signoff.csv`): routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and 20 other checks pass, and four misses stand in `signoff/pending`: setup at SS (-52.3 ps), one pin 1.2 ps over the slew limit, clock slew at 31 register pins (116.75 ps for 60 ps at TT), and static IR drop (3.45% for 2.4%) at one channel between the north banks (runs/signoff_first_pass.rst). Detailed routing left 39 markers, all at the clock trunk's double-width wires; an ECO stage on the routed database repaired timing on the extracted wires and rerouted the changed nets and the trunk at default width, after which the router and the sign-off deck find none.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
