@@ -44,7 +44,7 @@ Closed:
 - The sign-off configuration lists every crossing, the unread inputs, the power workload with the bump feed points as the only sources, and SRAM views without the kit's placeholder clock energy.
 - Route-2's detailed-routing stop is explained and removed: the SRAM pins, 24 nm squares on M4, lay 6 nm off their tracks with an M5 track across them at banks 5, 6 and 7; every macro is now placed with its pin centres on M4 tracks and its first M5 track 32 nm inside the pin edge, and the floorplan check allows those moves (up to 0.1 um) and refuses a bank 0.2 um off its edge.
 - Synthesis without the kit's adder map: the request unit's length decrement is no longer a ripple of half adders (49,839 cells, 4% fewer).
-- The project's own checks, each seen to fail on its bad inputs: floorplan, scan flush, four-state reset simulation of the netlist, port-register clocks, cells (utilisation, SLVT share, dont-use cells), static IR drop with drop maps, and the SRAM view generator.
+- The project's own checks, each seen to fail on its bad inputs: floorplan, scan flush, four-state reset simulation of the netlist, port-register clocks, cells (utilisation, SLVT share, dont-use cells), static IR drop with drop maps, and the SRAM view generator (one bad input of the port-register check no longer fails on the routed database: see Open).
 - Route-3 is routed to a GDS: detailed routing with a last iteration (39 markers, all at the clock trunk's double-width wires), then an ECO stage on the routed database that repairs timing on the extracted wires and reroutes the changed nets and the trunk at default width with double spacing (0 markers). The first whole `signoff run` in both modes at SS, TT and FF is recorded (`runs/signoff.csv`), and every miss has a row in `signoff/pending`; routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and hold pass (runs/signoff_first_pass.rst).
 - The flow's SPEF is read in full: the flat block's names keep their units' prefixes, which `read_spef` took for modules (49,414 drivers without parasitics); the SPEF is now written with `|` as divider, and a read that leaves more than 1,000 drivers bare stops. Its own extraction then gave the same setup slack as sign-off's to 0.1 ps.
 - On the final netlist: the scan flush (16 of 16 chains), the four-state reset simulation, the port-register check at SS, TT and FF, and the own IR check pass.
@@ -54,12 +54,12 @@ Open:
 - Setup at SS is -52.3 ps after the ECO stage (TNS -29.5 ns, 1,156 endpoints): the compare units' outcome registers, clocked up to 110 ps after their loads below one gate and eight spread leaf buffers, into the miss queue, and the compare units' `read_owner` fan-out into them. Next: clock the outcome registers near their loads in the tree stage.
 - Clock slew at TT: 31 register clock pins over 60 ps (116.75 ps) on five range-cache entry leaves whose registers lie far apart. `flow/scripts/leaf_split.tcl` splits such leaves by a copy of their buffer beside the far registers; it is not yet in a stage.
 - Static IR drop: 3.45% on VDD and 3.28% on VSS for 2.4%, only at the north end of the channel between banks 2 and 3 (elsewhere 5 to 11 mV, under 1.6%), where the channel's west M5 strap ends at the last M6 strap 8 um below the core's top and the rows above are fed through their rails from 11 um away. Next: straps to the core edge, in the grid stage. The own IR check passes there (2.73% at 1.25 times the power) and so understates it: a listed weakness of the check.
-- One pin 1.2 ps over the slew limit (321.2 ps for 320 ps at SS), from the ECO stage's own new nets.
+- One pin 1.2 ps over the slew limit (321.2 ps for 320 ps at SS, `walk_engine/_8175_/B`), left after the ECO stage, whose slew repair ran on the wires before its rerouting.
 - 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair; the own cell check fails on them. The first two followed from `flow/scripts/global.tcl`, whose `unset_dont_use *_ASAP7_75t_SL` also lifted the bar on SLVT `*xp*` and `*x1p*` cells; that stage bars them again since commit `f6a6960` (a placement of the same scan netlist then has none, and passes the floorplan check and the early sign-off run). The later ones appear in stages that bar them, and the repair's threshold-voltage swap is suspected.
 - The own port-register check counts 623 core port registers where sign-off counts 708; which it misses is not yet known.
 - The port-register check's bad input `late_port_register.tcl` (a flop moved onto bank 2's clock net) no longer fails on the routed database, since bank 2 is no longer the latest branch; it stays as a listed miss beside a new bad input that delays the flop's clock by four buffers and fails.
 - The ECO stage's detailed routing runs its first two iterations over the whole die (55 of its 62 minutes).
-- `make signoff` from a clean checkout has run through global routing only (session of route-3: same netlist and figures); the later stages have run once, in the build folder of route-3, with their stage times in the records.
+- `make signoff` from a clean checkout has run through global routing only, where it reproduced route-3's netlist and figures exactly; the stages after it have run once, in route-3's own build folder, with their stage times in the records.
 
 ## Building and testing
 
