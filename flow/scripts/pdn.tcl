@@ -19,6 +19,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# The pitch leaves the top 8.7 um of the core without M6, so one more M6 pair runs 2 um below the core's
+# top edge: without it, the rows at the north end of the bank channels were fed through their rails alone
+# (route-3: 3.45% drop at the north-west corner of the channel between banks 2 and 3).
+set top_offset [expr {floor(([[$block getCoreArea] dy] / double($micron) - 2.4) * 1000) / 1000.0}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $top_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
