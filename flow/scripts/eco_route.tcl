@@ -3,6 +3,7 @@
 source flow/scripts/corners.tcl
 source flow/scripts/spef.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/dont_use.tcl
 read_db $out/results/5_2_route.odb
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1
@@ -68,6 +69,8 @@ if {$repair_timing} {
   repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
 }
+
+replace_dont_use
 
 # only new and resized cells move: the others are locked around the legaliser
 set locked {}
@@ -161,8 +164,11 @@ puts "eco: $violations violations in the routed database's report, $drc_nets net
 # Every marker of the fourth pass's detailed routing lay on the trunk nets routed at double width and spacing
 # (33 Rect Only at their vias on M4 and M5, 5 spacing and one end-of-line keep-out beside them): the wide
 # wires and the vias' enclosures form shapes that are not rectangles. The trunk keeps double spacing at the
-# default width, and is routed again.
-create_ndr -name clock_trunk_spaced -spacing {*2}
+# default width, and is routed again. The global-route stage now gives the trunk that rule itself, and then
+# no net is rerouted for it here.
+if {[$block findNonDefaultRule clock_trunk_spaced] eq "NULL"} {
+  create_ndr -name clock_trunk_spaced -spacing {*2}
+}
 set trunk_nets 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]

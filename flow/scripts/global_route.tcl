@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/dont_use.tcl
 read_db $out/results/4_2_cts.odb
 source flow/scripts/rc.tcl
 set_wire_rc -clock -layer M5
@@ -18,10 +19,13 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# core_clk trunk at double width and spacing
+# core_clk trunk at double spacing
 # The trunk is the port net and three levels of buffer-only nets below it. The lower levels and the leaf nets keep
 # the default rule, which leaves their pin access and the routing room around the registers as they are.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The trunk keeps the default width: at double width, every one of route-3's 39 remaining detailed-routing
+# markers lay on its wires (Rect Only at their vias, spacing and end-of-line beside them), and sign-off's deck
+# bars wires of twice the minimum width on M4 to M6. Its ECO stage rerouted the trunk so, and it routed clean.
+create_ndr -name clock_trunk_spaced -spacing {*2}
 set block [ord::get_db_block]
 set trunk [list [[$block findBTerm core_clk] getNet]]
 set level $trunk
@@ -53,9 +57,9 @@ for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
   set level $next
 }
 foreach net $trunk {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  assign_ndr -ndr clock_trunk_spaced -net [$net getName]
 }
-puts "clock trunk: [llength $trunk] nets at double width and spacing"
+puts "clock trunk: [llength $trunk] nets at double spacing"
 
 # signals on M2 to M7, M8 and M9 left to the power grid
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -73,6 +77,7 @@ report_worst_slack -min -digits 1
 # Placement parasitics miss the long wires at the bank pins, so setup and hold are repaired again here and
 # the moved cells routed incrementally.
 repair_design
+replace_dont_use
 global_route -start_incremental
 # In the third pass repair_design put two wire buffers where the default search (500 sites, 100 rows)
 # found no legal site (DPL-0036); the search reaches 100 um each way, beyond the height of a bank.
@@ -84,6 +89,7 @@ estimate_parasitics -global_routing
 # worst slack unchanged, lowering only the total; it is skipped, and what remains is left to an ECO stage.
 repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+replace_dont_use
 global_route -start_incremental
 detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_timing.rpt
