@@ -345,7 +345,7 @@ proc hang_srams {sram_pins master delay_master advance {tolerance 5.0}} {
 # and clocks the gate that much before its registers, which the enable paths lose. Each gate's tree is
 # replaced by one level of buffers, each beside at most 16 of its registers, and the gate is upsized to
 # drive them.
-proc flatten_gate_trees {gate_master leaf_master {size 16}} {
+proc flatten_gate_trees {gate_master leaf_master {size 16} {span 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set leaf [$db findMaster $leaf_master]
@@ -403,7 +403,7 @@ proc flatten_gate_trees {gate_master leaf_master {size 16}} {
 
     # one buffer a group, at the group's middle
     set index 0
-    foreach group [split_sinks $sinks $size] {
+    foreach group [split_sinks $sinks $size $span] {
       set sum_x 0
       set sum_y 0
       foreach sink $group {
@@ -427,9 +427,12 @@ proc flatten_gate_trees {gate_master leaf_master {size 16}} {
   puts "gate trees: $gates gates, $removed buffers replaced by $added"
 }
 
-# halves along the longer side until each group is small enough
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
+# halves along the longer side until each group is small enough, in count and, where span (um) is given,
+# in the half-perimeter of its registers' box
+# A group of 15 registers over 90 um reached 123 ps of clock slew at SS once routed (route-3, range-cache
+# entry 11), though the placement estimate gave it under 60 ps.
+proc split_sinks {sinks size {span 0}} {
+  if {[llength $sinks] <= 1} {
     return [list $sinks]
   }
   set keyed {}
@@ -441,15 +444,20 @@ proc split_sinks {sinks size} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $sinks] <= $size && ($span <= 0 || $dx + $dy <= $span * $micron)} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
   set sorted {}
   foreach entry [lsort -integer -index $axis $keyed] {
     lappend sorted [lindex $entry 0]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [split_sinks [lrange $sorted $half end] $size]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_sinks [lrange $sorted $half end] $size $span]]
 }
 
 # gated branches raised to the free registers' median by buffers at the gate's clock pin, where the delay

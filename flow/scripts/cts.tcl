@@ -36,7 +36,9 @@ report_branches core_clk
 report_branches ahb_hclk
 
 # shallow trees below the clock gates, whose registers are then raised to the free ones at the gate
-flatten_gate_trees ICGx4_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Each leaf takes at most 16 registers within 45 um of half-perimeter: route-3's leaves of 15 registers over
+# 90 to 110 um reached 114 to 123 ps of clock slew at SS once routed (116.75 ps at TT, for 60 ps).
+flatten_gate_trees ICGx4_ASAP7_75t_L BUFx12_ASAP7_75t_L 16 45
 balance_gates core_clk BUFx2_ASAP7_75t_L
 balance_gates ahb_hclk BUFx2_ASAP7_75t_L
 
