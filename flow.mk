@@ -91,7 +91,7 @@ scan-flush: $(FLOW_STITCHED)
 # one flat module, then the clock tree and routing, outside CI
 FLOW_FLAT := $(results)/3_4_flat.odb
 FLOW_CTS_INPUT ?= $(FLOW_FLAT)
-FLOW_ROUTE_THREADS ?= 8
+FLOW_ROUTE_THREADS ?= 12
 export FLOW_CTS_INPUT := $(abspath $(FLOW_CTS_INPUT))
 
 .PHONY: flat cts route eco final gds scan-flush-final
@@ -109,10 +109,10 @@ gds: $(results)/6_final.gds
 $(results)/4_1_cts.odb: $(FLOW_CTS_INPUT) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/corners.tcl $(FLOW_SDC)
 	$(call stage,cts)
 
-$(results)/4_2_cts.odb: $(results)/4_1_cts.odb flow/scripts/cts_repair.tcl
+$(results)/4_2_cts.odb: $(results)/4_1_cts.odb flow/scripts/cts_repair.tcl flow/scripts/dont_use.tcl
 	$(call stage,cts_repair)
 
-$(results)/5_1_grt.odb: $(results)/4_2_cts.odb flow/scripts/global_route.tcl
+$(results)/5_1_grt.odb: $(results)/4_2_cts.odb flow/scripts/global_route.tcl flow/scripts/dont_use.tcl
 	$(call stage,global_route)
 
 # detailed routing alone runs on more threads, pinned like the rest
@@ -124,7 +124,7 @@ $(results)/5_2_route.odb: $(results)/5_1_grt.odb flow/scripts/detail_route.tcl
 $(results)/5_2_route.spef: $(results)/5_2_route.odb flow/scripts/eco_extract.tcl
 	$(call stage,eco_extract)
 
-$(results)/5_3_eco.odb: $(results)/5_2_route.spef flow/scripts/eco_route.tcl $(FLOW_SDC)
+$(results)/5_3_eco.odb: $(results)/5_2_route.spef flow/scripts/eco_route.tcl flow/scripts/dont_use.tcl $(FLOW_SDC)
 	$(call stage,eco_route,$(FLOW_ROUTE_THREADS))
 
 $(results)/6_final.odb: $(results)/5_3_eco.odb flow/scripts/final.tcl

@@ -1,5 +1,6 @@
 source flow/scripts/corners.tcl
 source flow/scripts/clock_report.tcl
+source flow/scripts/dont_use.tcl
 read_db $out/results/4_1_cts.odb
 source flow/scripts/rc.tcl
 set_wire_rc -clock -layer M5
@@ -28,6 +29,7 @@ repair_design
 # worst slack unchanged, lowering only the total; it is skipped, and the total is left to the next stage.
 repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -verbose
+replace_dont_use
 detailed_placement
 check_placement -verbose
 write_db $out/results/4_2_cts.odb
