@@ -52,14 +52,16 @@ Closed:
 
 Open:
 - Setup at SS is -52.3 ps after the ECO stage (TNS -29.5 ns, 1,156 endpoints): the compare units' outcome registers, clocked up to 110 ps after their loads below one gate and eight spread leaf buffers, into the miss queue, and the compare units' `read_owner` fan-out into them. Next: clock the outcome registers near their loads in the tree stage.
-- Clock slew at TT: 31 register clock pins over 60 ps (116.75 ps) on five range-cache entry leaves whose registers lie far apart. `flow/scripts/leaf_split.tcl` splits such leaves by a copy of their buffer beside the far registers; it is not yet in a stage.
-- Static IR drop: 3.45% on VDD and 3.28% on VSS for 2.4%, only at the north end of the channel between banks 2 and 3 (elsewhere 5 to 11 mV, under 1.6%), where the channel's west M5 strap ends at the last M6 strap 8 um below the core's top and the rows above are fed through their rails from 11 um away. Next: straps to the core edge, in the grid stage. The own IR check passes there (2.73% at 1.25 times the power) and so understates it: a listed weakness of the check.
+- Clock slew at TT: 31 register clock pins over 60 ps (116.75 ps) on five range-cache entry leaves whose registers lie far apart. The tree stage now splits such leaves by span (commit `2d093a3`, 512 leaf buffers below the gates for 346); its routed result is not yet measured.
+- Static IR drop: 3.45% on VDD and 3.28% on VSS for 2.4%, only at the north end of the channel between banks 2 and 3 (elsewhere 5 to 11 mV, under 1.6%), where the channel's west M5 strap ends at the last M6 strap 8 um below the core's top and the rows above are fed through their rails from 11 um away. The grid stage now adds an M6 pair 2.4 um below the core's top, which the channel's M5 strap reaches (commit `98ecc87`); its drop is not yet measured. The own IR check passes there (2.73% at 1.25 times the power) and so understates it: a listed weakness of the check.
 - One pin 1.2 ps over the slew limit (321.2 ps for 320 ps at SS, `walk_engine/_8175_/B`), left after the ECO stage, whose slew repair ran on the wires before its rerouting.
 - 38 dont-use cells (NAND2xp67 and NOR2x1p5 in SLVT) come from timing repair; the own cell check fails on them. The first two followed from `flow/scripts/global.tcl`, whose `unset_dont_use *_ASAP7_75t_SL` also lifted the bar on SLVT `*xp*` and `*x1p*` cells; that stage bars them again since commit `f6a6960` (a placement of the same scan netlist then has none, and passes the floorplan check and the early sign-off run). The later ones appear in stages that bar them, and the repair's threshold-voltage swap is suspected.
 - The own port-register check counts 623 core port registers where sign-off counts 708; which it misses is not yet known.
 - The port-register check's bad input `late_port_register.tcl` (a flop moved onto bank 2's clock net) no longer fails on the routed database, since bank 2 is no longer the latest branch; it stays as a listed miss beside a new bad input that delays the flop's clock by four buffers and fails.
 - The ECO stage's detailed routing runs its first two iterations over the whole die (55 of its 62 minutes).
-- `make signoff` from a clean checkout has run through global routing only, where it reproduced route-3's netlist and figures exactly; the stages after it have run once, in route-3's own build folder, with their stage times in the records.
+- `make signoff` from a clean checkout (run `route-4`, commit `29351e1`, runs/clean_checkout_run.rst) ran from synthesis through detailed routing in 2 h 54 min and stopped 46 min later in the ECO stage's rerouting on DRT-1231 (no access point on the scan-enable pin of `range_cache/entry[3].region[6]`, after the repair's legalisation); it has no GDS or sign-off run, so the sign-off figures above stay route-3's. Its detailed routing ended with 0 violations in five iterations (route-3: 39 markers at the double-width trunk), its repair at global route reached -36.3 ps (route-3: -54.3 ps), and its timing before the ECO repair was -66.3 ps (route-3: -76.6 ps). Next: read why the pin lost its access points and let the ECO stage recompute them.
+- Committed after route-3 and not yet measured by a whole sign-off run: the M6 pair near the core's top for the IR drop at the channel between banks 2 and 3 (commit `98ecc87`), leaves of at most 16 registers within 45 um below the clock gates for the clock slew (commit `2d093a3`), and the swap of barred cells after each repair (commit `29351e1`; route-4 found none to swap in any stage).
+- Setup: the walk contexts' clock gates each drive 12 to 14 leaf buffers across the core's width, about 140 ps of gate delay that the enable paths from the outcome registers lose; a leaf-balancing variant that delays only the registers of shared tree nets left the outcome registers as late (392.7 ps) and is not kept.
 
 ## Building and testing
 
