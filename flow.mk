@@ -132,8 +132,12 @@ $(results)/5_2_route.spef: $(results)/5_2_route.odb flow/scripts/eco_extract.tcl
 $(results)/5_3_eco.odb: $(results)/5_2_route.spef flow/scripts/eco_route.tcl flow/scripts/guides.tcl flow/scripts/dont_use.tcl $(FLOW_SDC)
 	$(call stage,eco_route,$(FLOW_ROUTE_THREADS))
 
-# threshold-voltage swap on the routed database: no cell moves and no wire changes
-$(results)/5_4_vt.odb: $(results)/5_3_eco.odb flow/scripts/eco_vt.tcl $(FLOW_SDC)
+# threshold-voltage swap on the routed database: no cell moves and no wire changes; the clock step first,
+# then the paths in a session of its own, which reads the SDC again
+$(results)/5_4_clock.odb: $(results)/5_3_eco.odb flow/scripts/eco_clock.tcl flow/scripts/eco_vt.tcl $(FLOW_SDC)
+	$(call stage,eco_clock)
+
+$(results)/5_4_vt.odb: $(results)/5_4_clock.odb flow/scripts/eco_vt.tcl $(FLOW_SDC)
 	$(call stage,eco_vt)
 
 $(results)/6_final.odb: $(results)/5_4_vt.odb flow/scripts/final.tcl
