@@ -1,6 +1,45 @@
-==========================================
-Clean-checkout runs route-4 and route-5
-==========================================
+====================
+Clean-checkout runs
+====================
+
+Run route-6
+===========
+
+Run ``route-6`` is ``make signoff`` in a fresh clone of commit ``ecf5a2c`` with an empty HOME, in a build folder of its own under ``/var/cache``, started at 20:39:06 UTC on route-5's machine. It ran uninterrupted on that one commit, from synthesis through the GDS, the whole ``signoff run`` and the own checks, and ended at 22:58 UTC (2 h 19 min). Nothing was copied into it and the clone was not changed during the run. Four threads throughout, twelve for detailed routing and the ECO stage.
+
+Stage times
+-----------
+
+Each stage's own time from ``build/flow/logs/stage_times.txt``; synthesis, the GDS, the sign-off run and the own checks from the results' file times:
+
+================== ============ ============
+stage              route-6      route-5
+================== ============ ============
+synthesis          1 min 48 s   2 min 38 s
+size_die to scan   113 s        149 s
+global             127 s        155 s
+detail             19 s         30 s
+stitch             16 s         21 s
+flatten            8 s          11 s
+cts                166 s        190 s
+cts_repair         836 s        1,082 s
+global_route       1,127 s      1,482 s
+detail_route       1,761 s      1,962 s
+eco_extract        85 s         71 s
+eco_route          2,196 s      2,023 s
+eco_vt             149 s        156 s
+final              97 s         105 s
+================== ============ ============
+
+The GDS and the sign-off views were done at 22:33 UTC; the whole ``signoff run`` took to 22:49 (its longest check, mutants, 968 s; route-5: 13 min 42 s) and the own checks to 22:58 (route-5: 7 min 14 s).
+
+Figures
+-------
+
+Every figure is route-5's. The stage logs give the same slacks at each stage (detailed routing: 0 violations, peak 27.3 GB; ECO stage: 731 hold buffers, 2,881 nets changed by the repair, the wires of 57,044 signal nets taken off and routed again to 0 violations in 30 min 14 s at a peak of 29.3 GB), and ``runs/signoff.csv`` written again from its sign-off report (``scripts/record_figures.py``) is the same file byte for byte. The flow repeats exactly at a fixed thread count.
+
+``signoff run``: **SIGNOFF OPEN**, 27 checks passed; open: slack (setup -57.1 ps at SS, 913 endpoints; hold -8.7 ps at FF, -4.3 ps at SS, -0.4 ps at TT in both modes, ``scan_in`` to walk-context ``key_first`` SI pins) and clocks (port skew 65.2 ps at SS and 49.6 ps at TT for 47.15 ps), each failing only under its pending row; not applicable: lock, frozen, antenna, levels, faults. Own checks: 6 of 6 pass (scan flush 16 of 16 chains, netlist simulation, port-register clocks at SS, TT and FF, cells: utilisation 58.6% and SLVT 4.5% by area, own IR check VDD 1.94% and VSS 1.89% at 59.1 mW).
+
 
 Run route-5
 ===========

@@ -306,15 +306,18 @@ if {$vt_step eq "paths"} {
     set tns_now [sta::total_negative_slack_cmd max]
     set port_offset [port_offset]
     set capture_pins [input_capture_pins $port_offset $hold_margin]
-    set hold_now [vt_hold $capture_pins]
-    set hold_floor [expr {min($hold_now, [sta::time_ui_sta $hold_margin])}]
+    # hold as the flow times it and with the inputs' offset: neither may fall below the margin or, where it
+    # is below already, below where it is
+    set margin [sta::time_ui_sta $hold_margin]
+    set plain_floor [expr {min([sta::worst_slack_cmd min], $margin)}]
+    set hold_floor [expr {min([vt_hold $capture_pins], $margin)}]
     set launch_swaps 0
     foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $launch_cells] {
       set cell [$block findInst $name]
       swap_flavour [list $cell] L SL
       set tns [sta::total_negative_slack_cmd max]
       set hold [vt_hold $capture_pins]
-      if {$tns > $tns_now && $hold >= $hold_floor} {
+      if {$tns > $tns_now && $hold >= $hold_floor && [sta::worst_slack_cmd min] >= $plain_floor} {
         set tns_now $tns
         incr launch_swaps
         puts [format "eco_vt launch: %s (%d failing paths) to SLVT, TNS %s ps" $name $count [sta::format_time $tns 1]]
@@ -346,8 +349,8 @@ if {$vt_step eq "paths"} {
     # A register's SLVT twin needs more hold time (route-5's ECO database: an input's hold at a swapped
     # register read -3.0 ps in sign-off), so the trials are judged by hold with the inputs' offset.
     set tns_now [sta::total_negative_slack_cmd max]
-    set hold_now [vt_hold $capture_pins]
-    set hold_floor [expr {min($hold_now, [sta::time_ui_sta $hold_margin])}]
+    set plain_floor [expr {min([sta::worst_slack_cmd min], $margin)}]
+    set hold_floor [expr {min([vt_hold $capture_pins], $margin)}]
     set register_swaps 0
     set tried 0
     set register_limit [expr {[info exists ::env(FLOW_VT_REGISTERS)] ? $::env(FLOW_VT_REGISTERS) : 400}]
@@ -359,7 +362,7 @@ if {$vt_step eq "paths"} {
       swap_flavour [list $cell] L SL
       set tns [sta::total_negative_slack_cmd max]
       set hold [vt_hold $capture_pins]
-      if {$tns > $tns_now && $hold >= $hold_floor} {
+      if {$tns > $tns_now && $hold >= $hold_floor && [sta::worst_slack_cmd min] >= $plain_floor} {
         set tns_now $tns
         incr register_swaps
       } else {
