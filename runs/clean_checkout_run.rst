@@ -41,6 +41,20 @@ Every figure is route-5's. The stage logs give the same slacks at each stage (de
 ``signoff run``: **SIGNOFF OPEN**, 27 checks passed; open: slack (setup -57.1 ps at SS, 913 endpoints; hold -8.7 ps at FF, -4.3 ps at SS, -0.4 ps at TT in both modes, ``scan_in`` to walk-context ``key_first`` SI pins) and clocks (port skew 65.2 ps at SS and 49.6 ps at TT for 47.15 ps), each failing only under its pending row; not applicable: lock, frozen, antenna, levels, faults. Own checks: 6 of 6 pass (scan flush 16 of 16 chains, netlist simulation, port-register clocks at SS, TT and FF, cells: utilisation 58.6% and SLVT 4.5% by area, own IR check VDD 1.94% and VSS 1.89% at 59.1 mW).
 
 
+Run route-6b
+============
+
+Run ``route-6b`` is route-6's clone fast-forwarded to commit ``4c1d6e5`` after route-6 had ended, and ``make signoff`` run in it again (00:22:39 UTC). ``make`` ran only the stages whose inputs changed: the VT swap stage, now in two sessions (``eco_clock``, 103 s, and ``eco_vt``, 588 s, four threads), the final stage (92 s), the GDS, the whole ``signoff run`` and the own checks. Everything up to the ECO database is route-6's, from commit ``ecf5a2c``, whose scripts for those stages are the same in ``4c1d6e5``. A first try at commit ``b987b9c`` (23:53 UTC) stopped in ``eco_vt`` on the stage's own hold check (the flow's hold -0.3 ps, an SI pin in bank 6's compare unit, after the register trials had been judged by the inputs' offset alone); ``4c1d6e5`` judges each trial by both readings of hold.
+
+The VT swap stage
+-----------------
+
+Read from route-5's and route-6's ECO database (identical), in the flow's view at the slow corner:
+
+* Clock branches. The free registers' median clock arrival is 315.2 ps, and the clock gates' registers came 20.9 to 72.6 ps after it at 25 of the 45 gates (the walk contexts' and compare units' gates the latest, 45.7 to 72.6 ps). Those 25 gates and the 314 buffers below them were swapped to their SLVT twins (setup -74.7 to -55.8 ps, TNS -31.8 to -6.1 ns), and then, in two rounds, 53 leaf buffers of registers whose hold fell under 3 ps (scan paths from an earlier branch into a later one): 392 clock cells, hold +1.0 ps.
+* Second session, with the SDC read again: launch clocks (17 of 31 clock cells tried were kept: the buffers ahead of the compare units' gates and on the register tree's branches to the launch registers), registers (250 of 396 scan flops on failing paths kept as SLVT), data cells (168), over three passes: setup -55.8 to -0.5 ps, TNS -6.1 ns to -0.5 ps. 435 cells in this session, 827 in the stage; no cell moved and no net lost its wires.
+* Hold from inputs: the port budgets count from the register that the SDC picks as nearest its clock's mean arrival. With both corners loaded, the flow's pick was 11.1 ps after the mean at the fast corner and 19.4 ps at the slow one by the stage's end; sign-off reads each corner alone and picks one at that corner's mean. The stage prints the inputs' hold read with that offset (-5.8 ps), and judges its clock and register trials by it as well as by the flow's own hold (+1.0 ps).
+
 Run route-5
 ===========
 
