@@ -55,6 +55,20 @@ Read from route-5's and route-6's ECO database (identical), in the flow's view a
 * Second session, with the SDC read again: launch clocks (17 of 31 clock cells tried were kept: the buffers ahead of the compare units' gates and on the register tree's branches to the launch registers), registers (250 of 396 scan flops on failing paths kept as SLVT), data cells (168), over three passes: setup -55.8 to -0.5 ps, TNS -6.1 ns to -0.5 ps. 435 cells in this session, 827 in the stage; no cell moved and no net lost its wires.
 * Hold from inputs: the port budgets count from the register that the SDC picks as nearest its clock's mean arrival. With both corners loaded, the flow's pick was 11.1 ps after the mean at the fast corner and 19.4 ps at the slow one by the stage's end; sign-off reads each corner alone and picks one at that corner's mean. The stage prints the inputs' hold read with that offset (-5.8 ps), and judges its clock and register trials by it as well as by the flow's own hold (+1.0 ps).
 
+Sign-off run
+------------
+
+The whole ``signoff run`` of ``make signoff`` (00:40 to 00:52 UTC): SIGNOFF FAIL, 26 checks passed; open: slack; failed: clocks, only on its pending row for port skew, which nothing failed under any more, and record, whose setup figure was route-6's. The pending rows and ``runs/signoff.csv`` were then written from this run (commit ``b310483``), and a second whole ``signoff run`` on the same databases with those committed files gives **SIGNOFF OPEN** (01:08 UTC, 14 min 52 s): 28 checks passed, clocks and record among them; open: slack, failing only under its two rows; not applicable: lock, frozen, antenna, levels, faults.
+
+* setup at SS: -0.54 ps at 1 of 19,295 endpoints (walk_engine/bank[2].compare/out_terminal to miss_queue/head_entry[109]); TT +142.1 ps, FF +207.0 ps; shift mode +668.7 ps at SS. Every data cell of that path and both registers are SLVT. The launch register is clocked at 347.8 ps, 77 ps after the capture register (270.9 ps): bank 2's outcome gate drives 11 leaf buffers (56 fF) with a 161 ps slew at SS.
+* hold: +0.5 ps at SS, -2.9 ps at TT (1 endpoint), -3.0 ps at FF (4 endpoints), both modes, ``scan_in[5]`` to miss_queue/store_entry[219]/SI and like paths. Sign-off's reference for the input budgets at FF is a register at 171.6 ps; the flow's, picked with both corners loaded, one at 188.9 ps.
+* clocks: all pass; port skew 42.9 ps at SS for 47.15 ps (route-6: 65.2 ps); clock skew 98.2 ps; mean core-clock latency 300.3 ps at SS (route-6: 313.2 ps); clock slew 40.79 ps.
+* power 47.91 mW at TT (leakage 1.82 mW; route-6: 47.52 and 1.81), static IR drop 2.20% (15.4 mV), both estimates on typical-only SRAM views; routing, DRC, LVS, equivalence, gate-level simulation, electrical and the rest pass as in route-6.
+
+Own checks on route-6b's final database: 5 of 6 pass, and ``make signoff`` ends with status 2 for the sixth: scan flush (16 of 16 chains, 1,154 shift cycles), netlist simulation, cells (utilisation 58.6%, SLVT 4.7% by area, no dont-use cell), own IR check (VDD 1.85%, VSS 1.82% at 59.1 mW, limit 3.0%) and port-register clocks at TT and FF pass; port-register clocks at SS fail: 42 request-unit port registers lie 30.2 to 31.4 ps after the core clock's mean of 320.1 ps, for the check's own limit of 30 ps (sign-off's port skew, 47.15 ps, passes at 42.9 ps). The swap stage brought the gated branches forward and the mean with them; the request unit's registers are free and kept their arrival. The failure stays in as a listed miss.
+
+The layout picture ``runs/routed.png`` is route-6b's final database (``make picture-final``).
+
 Run route-5
 ===========
 
