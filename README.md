@@ -47,7 +47,7 @@ Closed:
 - The project's own checks, each seen to fail on its bad inputs: floorplan, scan flush, four-state reset simulation of the netlist, port-register clocks, cells (utilisation, SLVT share, dont-use cells), static IR drop with drop maps, and the SRAM view generator (one bad input of the port-register check no longer fails on the routed database: see Open).
 - Route-3 is routed to a GDS: detailed routing with a last iteration (39 markers, all at the clock trunk's double-width wires), then an ECO stage on the routed database that repairs timing on the extracted wires and reroutes the changed nets and the trunk at default width with double spacing (0 markers). The first whole `signoff run` in both modes at SS, TT and FF is recorded (`runs/signoff.csv`), and every miss has a row in `signoff/pending`; routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and hold pass (runs/signoff_first_pass.rst).
 - The flow's SPEF is read in full: the flat block's names keep their units' prefixes, which `read_spef` took for modules (49,414 drivers without parasitics); the SPEF is now written with `|` as divider, and a read that leaves more than 1,000 drivers bare stops. Its own extraction then gave the same setup slack as sign-off's to 0.1 ps.
-- On the final netlist: the scan flush (16 of 16 chains), the four-state reset simulation, the port-register check at SS, TT and FF, and the own IR check pass.
+- On the final netlist: the scan flush (16 of 16 chains), the four-state reset simulation, the cell check and the own IR check pass (route-6b); the port-register check passes at SS, TT and FF on route-6's netlist and at TT and FF on route-6b's (see Open).
 - `make signoff` runs from a clean checkout through the GDS, the whole `signoff run` and the own checks (runs `route-5` and `route-6`, Clean-checkout runs in `runs/`), to SIGNOFF OPEN. Its ECO stage routes every signal net again after the repair (route-4's reroute of the changed nets alone stopped on DRT-1231) and ends with 0 router violations; the threshold-voltage swap stage then works on the routed database without moving a cell or a wire. Both stages stop on a broken input: a net without a global route, or a net that loses its wires.
 - Static IR drop (2.21% for 2.4%), data slew (no pin over its limit), clock slew (40.79 ps for 60 ps) and dont-use cells (none) pass in route-5: the M6 pair near the core's top (commit `98ecc87`), leaves split by span below the clock gates (commit `2d093a3`) and the swap of barred cells after each repair (commit `29351e1`).
 - Port skew passes (42.9 ps for 47.15 ps at SS, route-6b), and setup at SS went from -57.1 to -0.54 ps and hold at FF from -8.7 to -3.0 ps, with no cell moved and no wire changed: the threshold-voltage swap stage now first brings the clock gates' late branches forward (their registers were clocked up to 72.6 ps after the free registers' median), then, in a session that reads the SDC again, swaps the failing paths' launch clock cells, registers and data cells to SLVT, each clock cell and register kept only where TNS improves and hold holds (commits `b987b9c` and `4c1d6e5`).
