@@ -85,6 +85,47 @@ proc delay_clock_pin {pin master name} {
     -buffer_name $name -net_name ${name}_net
 }
 
+# the register clock pins on a net, and the count of all its loads
+proc leaf_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc leaf_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# one buffer driving the given clock pins alone, at their middle
+proc split_clock_pins {pins master name} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[$block findITerm $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  set loads {}
+  foreach pin $pins {
+    lappend loads [get_pins $pin]
+  }
+  insert_buffer -buffer_cell $master -load_pins $loads \
+    -location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]] -buffer_name $name -net_name ${name}_net
+}
+
 # register arrivals by the leaf net that drives them
 proc leaf_arrivals {port} {
   set block [ord::get_db_block]
@@ -111,7 +152,7 @@ proc balance_target {port} {
 
 # Leaf nets whose registers arrive more than half a buffer before the target get buffers ahead of their
 # driver (a tree buffer or a clock gate), as many as the last round's delay a buffer asks for.
-proc balance_leaves {port master {tolerance 6.0} {rounds 3}} {
+proc balance_leaves {port master wide_master {tolerance 6.0} {rounds 3}} {
   global balance_index
   if {![info exists balance_index]} {
     set balance_index 0
@@ -123,25 +164,58 @@ proc balance_leaves {port master {tolerance 6.0} {rounds 3}} {
     estimate_parasitics -placement
     set leaves [leaf_arrivals $port]
     set added 0
+    set nets 0
     set moved {}
     dict for {net values} $leaves {
       set deficit [expr {$target - [mean_of $values]}]
       if {$deficit <= max($tolerance, $step / 2)} {
         continue
       }
-      set driver [[$block findNet $net] getFirstOutput]
-      set inst [$driver getInst]
-      set pin [$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set net_object [$block findNet $net]
+      if {$net_object eq "NULL"} {
+        error "balance_leaves: leaf net $net is gone"
+      }
+      set driver [$net_object getFirstOutput]
+      set pin ""
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set pin [$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      }
       set count [expr {int(round($deficit / $step))}]
+      if {$count < 1} {
+        continue
+      }
+      # A net that also feeds tree buffers (or the builder's dummy loads) keeps its driver: a buffer ahead of
+      # it would delay every leaf below it as well. In route-7 one early register on a level-5 net put three
+      # buffers ahead of that net's driver, and its seven leaves, each given its own buffer in the same round,
+      # came about 55 ps after the free registers' median at SS: the compare units' out_owner registers
+      # among them, the latest of the port registers. Its registers move behind a buffer of their own instead.
+      # a net driven from the port itself has no driver to delay
+      set registers [leaf_registers $net_object]
+      set split [expr {$driver eq "NULL" || [llength $registers] < [leaf_loads $net_object]}]
+      if {$split} {
+        set split_master [expr {[llength $registers] > 4 ? $wide_master : $master}]
+        split_clock_pins $registers $split_master clkdelay_$balance_index
+        # the new buffer, found from its registers, since the resizer may name it otherwise
+        set split_buffer [[[[$block findITerm [lindex $registers 0]] getNet] getFirstOutput] getInst]
+        set pin [$split_buffer getName]/A
+        incr balance_index
+        incr added
+        incr count -1
+      }
       for {set index 0} {$index < $count} {incr index} {
         delay_clock_pin $pin $master clkdelay_$balance_index
         incr balance_index
         incr added
       }
-      dict set moved $net [list [mean_of $values] $count]
+      incr nets
+      # the delay a buffer gives is measured on the leaves whose own driver was delayed
+      if {!$split && $count > 0} {
+        dict set moved $net [list [mean_of $values] $count]
+      }
     }
     puts [format "balance %s round %d: target %.1f ps, %d leaves, %d buffers added" $port $round $target \
-      [dict size $moved] $added]
+      $nets $added]
     if {!$added} {
       break
     }
@@ -156,7 +230,9 @@ proc balance_leaves {port master {tolerance 6.0} {rounds 3}} {
       set gained [expr {$gained + [mean_of [dict get $after $net]] - $mean}]
       incr buffers $count
     }
-    set step [expr {max(4.0, $gained / $buffers)}]
+    if {$buffers} {
+      set step [expr {max(4.0, $gained / $buffers)}]
+    }
     puts [format "balance %s round %d: %.1f ps a buffer" $port $round $step]
   }
 }
@@ -208,7 +284,8 @@ proc free_clock_pins {port} {
 # The buffer's own delay (45 ps into an SRAM clock pin at the slow corner, and 13 ps more that the first
 # trials showed) and the wire's (19 ohm and 0.2 fF a micron on M5) are estimates, which the balancing after
 # it corrects. A wire over 30 um (up to 180) gets a second buffer at the pin, since 90 um left the pin a
-# 190 ps slew.
+# 190 ps slew, and a repeater every 50 um between, since route-7's single wires of 107 to 164 um between
+# the two reached 141 to 152 ps of slew at SS once routed (30 ps a repeater in the estimate).
 # Each micron weighs as 0.3 ps off target, and where none comes by the target the earliest is taken.
 proc sram_feed {candidates x y target micron} {
   set best inf
@@ -222,8 +299,10 @@ proc sram_feed {candidates x y target micron} {
       set stages 1
       set estimate [expr {$arrival + 58.0 + 0.019 * $length * (0.1 * $length + 25.0)}]
     } elseif {$length <= 180.0} {
-      set stages 2
-      set estimate [expr {$arrival + 30.0 + 0.019 * $length * (0.1 * $length + 2.0) + 58.0}]
+      set segments [expr {int(ceil($length / 50.0))}]
+      set stages [expr {$segments + 1}]
+      set piece [expr {$length / $segments}]
+      set estimate [expr {$arrival + 30.0 * $segments + $segments * 0.019 * $piece * (0.1 * $piece + 2.0) + 58.0}]
     } else {
       continue
     }
@@ -255,6 +334,29 @@ proc place_clock_buffer {master name input output x y} {
   $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
     [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setPlacementStatus PLACED
+}
+
+# a place for a cell's lower-left corner at (x, y) in database units, moved out of any macro that it would
+# overlap to the nearest side, so that the legaliser need not carry it far
+proc outside_macros {x y master} {
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x + $width <= [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set moves [list [list [expr {$x + $width - [$box xMin]}] [expr {[$box xMin] - $width}] $y] \
+                    [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
+                    [list [expr {$y + $height - [$box yMin]}] $x [expr {[$box yMin] - $height}]] \
+                    [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
 }
 
 # Each SRAM clock pin gets a buffer of its own beside a tree buffer input, from whose net it drives the wire to
@@ -294,12 +396,19 @@ proc hang_srams {sram_pins master delay_master advance {tolerance 5.0}} {
 
     set feed $parent
     set first clkbuf_sram_$index
-    if {$stages == 2} {
+    if {$stages >= 2} {
       set first clkrep_sram_$index
       place_clock_buffer $buffer_master $first $parent clknet_rep_$index $place_x $place_y
       set feed [$block findNet clknet_rep_$index]
-      set place_x $x
-      set place_y $y
+      # repeaters evenly along the straight line to the pin
+      for {set repeat 1} {$repeat < $stages - 1} {incr repeat} {
+        set share [expr {double($repeat) / ($stages - 1)}]
+        lassign [outside_macros [expr {round($place_x + $share * ($x - $place_x))}] \
+          [expr {round($place_y + $share * ($y - $place_y))}] $buffer_master] repeat_x repeat_y
+        place_clock_buffer $buffer_master clkrep_sram_${index}_$repeat $feed clknet_rep_${index}_$repeat $repeat_x $repeat_y
+        set feed [$block findNet clknet_rep_${index}_$repeat]
+      }
+      lassign [outside_macros $x $y $buffer_master] place_x place_y
     }
     place_clock_buffer $buffer_master clkbuf_sram_$index $feed clknet_sram_$index $place_x $place_y
     $iterm connect [$block findNet clknet_sram_$index]
@@ -444,6 +553,71 @@ proc flatten_gate_trees {gate_master leaf_master {size 16} {span 0}} {
     incr gates
   }
   puts "gate trees: $gates gates, $removed buffers replaced by $added"
+}
+
+# Each clock gate whose leaf buffers lie wider apart than span (um of half-perimeter, the gate with them)
+# drives them through at most four buffers of its own, one at the middle of each quarter of them.
+# In route-7 an ICGx8DC drove its 10 to 16 leaf buffers over 125 to 200 um of half-perimeter: 106 ps of
+# slew at the gate and up to 287 ps at the far leaves at SS once routed, and the walk contexts' branches
+# came 15 to 22 ps after the free registers, where the placement estimate had them early.
+proc buffer_gate_nets {master span} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set micron [$block getDbUnitsPerMicron]
+  set buffer [$db findMaster $master]
+  set gates 0
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set loads {}
+    lassign [[$inst findITerm GCLK] getAvgXY] found gx gy
+    set xs [list $gx]
+    set ys [list $gy]
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 4 || $half_perimeter <= $span * $micron} {
+      continue
+    }
+    set index 0
+    foreach group [split_sinks $loads [expr {([llength $loads] + 3) / 4}]] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign [$load getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name [$inst getName]_mid$index
+      foreach load $group {
+        $load disconnect
+      }
+      place_clock_buffer $buffer $name $gclk ${name}_net [expr {$sum_x / [llength $group]}] \
+        [expr {$sum_y / [llength $group]}]
+      set net [$block findNet ${name}_net]
+      foreach load $group {
+        $load connect $net
+      }
+      incr index
+      incr added
+    }
+    incr gates
+  }
+  puts "gate nets: $gates gates drive their leaves through $added buffers"
 }
 
 # halves along the longer side until each group is small enough, in count and, where span (um) is given,

@@ -55,14 +55,15 @@ report_branches ahb_hclk
 # slew at SS and clocked the compare unit's outcome registers 77 ps after the registers they feed, where the
 # library gives the x8 half the x4's output slew at that load.
 flatten_gate_trees ICGx8DC_ASAP7_75t_L BUFx12_ASAP7_75t_L 16 45
+buffer_gate_nets BUFx12_ASAP7_75t_L 80
 balance_gates core_clk BUFx2_ASAP7_75t_L
 balance_gates ahb_hclk BUFx2_ASAP7_75t_L
 
 # early leaves
 # The builder leaves the leaf nets 295 to 360 ps from the port. Leaves more than half a buffer before the
 # free registers' median are delayed to it.
-balance_leaves core_clk BUFx2_ASAP7_75t_L
-balance_leaves ahb_hclk BUFx2_ASAP7_75t_L
+balance_leaves core_clk BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+balance_leaves ahb_hclk BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # SRAMs at the same target
 # A BUFx4 took 60 to 90 ps into an SRAM clock pin (25 fF) at the slow corner, with an 84 ps slew, so each
