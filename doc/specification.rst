@@ -314,6 +314,16 @@ The tree has these targets at SS, TT and FF on the extracted layout. Latencies a
 
 The port's own net is left out of the transition target, because the chip's driver sets its edge. The project's clock-tree check measures these items on the final layout at each corner, and the port-register check measures the first.
 
+The tree stage builds the tree in these steps (``flow/scripts/cts.tcl``):
+
+1. OpenROAD's tree builder builds the tree of each clock from its port, to the registers and to the clock gates' clock pins, with the SRAM clock pins left off.
+2. Below each clock gate, the builder's buffers are replaced by one level of BUFx12 leaf buffers, each beside at most 16 of the gate's registers within 45 um of half-perimeter, and the gate becomes an ICGx8DC.
+3. A gate whose leaf buffers spread over more than 80 um of half-perimeter drives them through at most four BUFx12 of its own, each at the middle of a quarter of them.
+4. Gated branches that come early are raised to the free registers' median by buffers at the gate's clock pin, and early leaves by buffers ahead of their driver. Where that driver also feeds other buffers, the leaf's registers move behind a buffer of their own instead, so that no other leaf is delayed with them.
+5. Each SRAM clock pin gets its own buffer, hung on the free tree where its estimate comes nearest the median, with a repeater every 50 um over a longer wire.
+
+The arrivals are taken on the placement estimate at SS. The balance then holds on the extracted layout only as far as that estimate follows the routed wires, which is why every gate net and feed is kept short.
+
 Floorplan
 =========
 
@@ -341,7 +351,7 @@ Below the row a band of 157 - 84 = 73 um holds the rest. The job table (R0, pins
 
 Macros sit on the manufacturing grid and leave either no gap or at least 15 um to the core edge and to each other. A narrower gap could hold no useful row of cells or pair of straps.
 
-Only one of the four bank channels holds cells. The floorplan has no placement blockage, halo or routing obstruction, but the tap stage cuts the rows 0.4 um clear of each macro and drops every row piece shorter than 14 um. The banks are moved by less than one M5 pitch for pin access, so the channels are 14.91 to 14.96 um wide, and after the cut and the snap to the 0.054 um site grid three of them keep 261 sites (14.094 um) and lose their rows. The channel between banks 2 and 3 keeps 262 sites and is filled to about half with the centre of the walk engine. A halo of 0.35 um would keep 263 sites in every channel. In the channels without rows, every connection to a bank is a wire from the band below, up to 84 um long for the address and control pins.
+Each bank channel has rows at its north end only. The floorplan has no placement blockage, halo or routing obstruction. The tap stage cuts the rows 0.4 um clear of each macro, which leaves the channels 14.09 to 14.15 um of rows (261 or 262 sites of 0.054 um), and then removes every row narrower than 15 um, which lies only between macros, except its north 5 um. Each bank's address, control and clock pins lie at the north end of its channel, so the bank's clock buffer and the last drivers of its address stand beside the pins, while the compare units stay at the channel mouths. Up to route-7 the stage dropped every piece under 14 um, which took the rows of three channels and left the fourth whole: every connection to those six banks was a wire from the band below, up to 84 um long for the address, control and clock pins, and in route-7 the clock pins of banks 6 and 7 saw 169 and 143 ps of transition at SS. With the channels' rows kept whole (trial tree-10a), the compare units spread up the channels and setup at global route fell to -116.6 ps; with the north 5 um only (trial tree-10c) it was met there.
 
 The column west of bank 0 (31 um wide) has rows, but only the AHB pins above it and the request address pins on its west edge draw logic there, and global placement at a target density of 0.6 with the core at 41% of its rows keeps the logic near the channel mouths. In route-6b the column was 10% full after placement and took 1,286 hold buffers later, while the band below the bank row was 47% full after placement, 51% in the final layout, with 39 of its 91 bins of 10 um above 60%.
 

@@ -2,6 +2,58 @@
 Clean-checkout runs
 ====================
 
+Run route-8
+===========
+
+Run ``route-8`` is ``make signoff`` in a fresh clone of commit ``beb9d47`` with an empty HOME, in a build folder of its own under ``/var/cache``, started at 11:28 UTC. The clone's own history, which this repository does not keep, named the commit of these flow files ``21ec10f`` and the records commit that followed ``0e100ab``; the flow files and records are those of commits ``beb9d47`` and ``3d0c8dd`` here. It ran uninterrupted on that one commit, from synthesis through the GDS, the whole ``signoff run``, the own checks, the scaled IR drop, the pin order and the hand-off views, and ended at 13:28 UTC (2 h 0 min). Four threads throughout, twelve for detailed routing and the ECO stage. Against route-7 it keeps only the north 5 um of the rows in the channels between macros, and its tree stage no longer delays a tree net's driver for an early register on it, gives each wide gate net a buffer per quarter of its leaves and repeats the SRAM feeds every 50 um (Clock tree, hold buffers and port timing, Tree stage, tenth trials). Stage times: tree 190 s, tree repair 286 s, global route 543 s, detailed route 1,693 s, ECO extraction 118 s, ECO route 1,928 s, VT stage 140 and 276 s, final 112 s.
+
+The whole ``signoff run`` ends in SIGNOFF FAIL with 27 checks passing::
+
+   FAIL  electrical   11 of 13 items passed, 147 s
+           fail slew/func/SS: 2 pins over; worst counters/gen_ports[1].issued_port/_238_/A 0.3261 ns (at most 0.32), place5603/A 0.3261 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst counters/gen_ports[1].issued_port/_238_/A 0.3261 ns (at most 0.32), place5603/A 0.3261 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 148 s
+   PASS  clocks       16 of 16 items passed, 476 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail wire_length_um: 5.9099e+05, recorded as 5.6821e+05 (within 1.14e+04)
+   SIGNOFF FAIL yarkergate_mag (not signed off): 27 passed; failed: electrical, record; not applicable: lock, frozen, antenna, levels, faults
+
+Setup and hold are met in both modes at SS, TT and FF, and port skew passes at 17.2 ps (route-7: 58.8 ps, for 47.15 ps). The record fails on the wire length, which the floorplan change moved by 4%; commit ``3d0c8dd`` writes ``runs/signoff.csv`` from this run's report. The one real miss is the signal transition of two pins in the counter unit at SS, 326.1 ps for 320 ps, which is listed as pending in the same commit with what is known of it. With that commit pulled into the clone, a second whole ``signoff run`` on route-8's databases gave::
+
+   SIGNOFF OPEN yarkergate_mag (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, levels, faults
+
+The clone then holds commit ``3d0c8dd``, which changes only ``runs/`` and ``signoff/pending`` against ``beb9d47``. The own checks pass the netlist simulation, the port-register check at SS, TT and FF (route-7: 44 registers over at SS) and the cell check (SLVT 3.6% of the area, 4.4% of the cells), and fail the clock-tree check at every corner, on transitions (3 of 8 failed). The scaled IR drop (VDD 2.69%, VSS 2.52% at 1.25 times the power), the pin order and the hand-off views pass.
+
+Route-8 figures
+---------------
+
+================================ ==================== ==================== ============================
+figure                           route-7              route-8              from
+================================ ==================== ==================== ============================
+setup, SS                        +0.55 ps             +1.8 ps              whole ``signoff run``
+hold, FF / TT / SS               +3.3 / +7.8 / +10.6  +3.3 / +8.8 / +10.3  whole ``signoff run``
+setup after detailed routing     -47.9 ps             -29.5 ps             flow, extracted
+setup after the ECO stage        -27.0 ps             -4.8 ps              flow, extracted
+cells swapped by the VT stage    443                  103                  stage log (100 clock cells, 3 others)
+hold buffers                     2,347                1,493                tree stage, global route, ECO
+cells (placed, without taps)     54,231               53,410               whole ``signoff run``
+cell area                        8,102.3 um2          8,087.5 um2          whole ``signoff run``
+utilisation                      58.0%                57.9%                whole ``signoff run``
+wire                             568,207 um           590,993 um           whole ``signoff run``
+port skew, SS                    58.8 ps (47.15)      17.2 ps              whole ``signoff run``
+clock slew, TT                   39.77 ps             46.14 ps (60)        whole ``signoff run``
+clock skew, SS                   105.8 ps (94.3)      46.9 ps              own clock-tree check
+worst tree transition, SS        286.8 ps (85)        148.7 ps             own clock-tree check
+worst gated branch, SS           21.9 ps (20)         14.0 ps; fabric 21.6 own clock-tree check
+mean latency, SS                 288.4 ps (314)       297.4 ps             own clock-tree check
+port registers over 30 ps, SS    44                   0                    own port-register check
+SLVT, by area / by cells         4.5% / 4.97%         3.6% / 4.4%          own cell check
+power (estimate)                 47.64 mW             47.67 mW             whole ``signoff run``
+IR drop (estimate)               2.21%                2.16% (15.1 mV)      whole ``signoff run``
+IR at 1.25 times, VDD / VSS      2.76% / 2.73%        2.69% / 2.52%        ``make ir-scaled``
+whole run                        3 h 5 min            2 h 0 min            clock
+================================ ==================== ==================== ============================
+
 Run route-7b
 ============
 

@@ -63,3 +63,33 @@ None of the trials meets the Clock tree targets of the specification. The gate n
 
 Route-7, the clean-checkout run of commit ``bf7e46f``, ended its tree stage at -24.9 ps (TNS -2,621 ps) and global route at -23.3 ps (TNS -3,120 ps), with 1,385 and 677 hold buffers, and the ECO stage added 285: 2,347 in all, where route-6b had 7,225. Setup and hold were met in sign-off after the VT stage (Clean-checkout runs, Run route-7). Its clock tree at SS, on the extracted final layout: worst transition 286.8 ps at a walk gate's leaf buffer, gated branches within 21.9 ps of the free registers, skew 105.8 ps and insertion delay 288.4 ps.
 
+Tree stage, tenth trials
+------------------------
+
+Route-7's final database was read for the cause of each clock-tree miss at SS (extracted wires), with the clock path of each late register traced from its clock pin to the port:
+
+- The compare units' ``out_owner`` registers, the latest port registers (338 ps for a mean of 290 ps), hang on two leaves below ``clkbuf_5_27_0_core_clk_regs``. That tree net also drove one register of bank 7's compare unit directly. The leaf balancing found that register early and put three BUFx2 ahead of the net's driver, which delayed all seven leaves below it by about 55 ps, and each of those leaves, also early at the time, got its own BUFx2 in the same round. After the balancing the core clock's registers spanned 308.0 to 391.2 ps at the tree stage's estimate, where the builder had left them at 277.0 to 353.8 ps. The "free leaf that the tree builder left late" of the pending rows was made late by the balancer. A like variant of the balancing had been run on route-4's flat database and not kept (Clean-checkout runs, route-4): it was judged at the tree stage alone, and its split failed on two nets, where pin names passed in a Tcl list lost their escapes, the fault that trial tree-10a met again.
+- Each gate net spanned 125 to 200 um of half-perimeter with 10 to 16 leaf buffers: 70 to 120 ps of slew at the gate and up to 287 ps at the far leaves. No gate lay far from its registers' centre (4 to 23 um), so the length is the spread of the registers.
+- The SRAM clock nets of six banks ran up channels without rows: the last buffer of banks 6 and 7 stood 83 and 87 um south of its pin after legalisation (169 and 143 ps at the pins), and the feeds between a repeater at the tree and that buffer were single wires of 107 to 164 um (141 to 152 ps).
+
+The tree stage now moves an early leaf's registers behind a buffer of their own where the leaf's driver also feeds other buffers, gives each gate whose leaves span more than 80 um up to four BUFx12 of its own, one at the middle of each quarter of its leaves, and puts a repeater every 50 um on an SRAM feed (``flow/scripts/clock_balance.tcl``). Trial tree-10a ran the tree stage of commit ``beb9d47`` (before two later fixes in the balancer's split of a leaf's registers) with the tap stage keeping the channels' rows whole, tree-10b that tree stage with route-7's tap stage, and tree-10c the scripts of ``beb9d47``. The trials ran from synthesis to global route at 4 threads; the clock-tree figures are the project's clock-tree check at SS on the global-route estimate.
+
+=========================================================== =============== ===== ================= ==== ========== ========= =====
+trial                                                       tree stage (ps) hold  global route (ps) hold worst      worst     skew
+                                                            WNS, TNS        bufs  WNS, TNS          bufs transition branch    (ps)
+=========================================================== =============== ===== ================= ==== ========== ========= =====
+route-7 (commit ``bf7e46f``)                                -24.9, -2,621   1,385 -23.3, -3,120     677  246.4 [#]_ 29.9 [#]_ 97.5
+tree-10a: tree changes, banks' channel rows kept whole      -29.8, -6,661   988   -116.6, -58,345   383  186.6      29.3      100.2
+tree-10b: tree changes on route-7's floorplan               -29.7, -3,643   1,416 -40.7, -16,124    455  186.0      37.4      91.0
+tree-10c: tree changes, channel rows kept at the north 5 um -5.8, -22.7     1,230 0.0, 0.0          137  158.3      21.7      57.2
+=========================================================== =============== ===== ================= ==== ========== ========= =====
+
+.. [#] tree-9a's global-route figures, the same tree stage as route-7's; route-7 itself read 286.8 ps, 21.9 ps and 105.8 ps on its extracted final layout
+.. [#] as above
+
+Trial tree-10a also kept the rows of all four bank channels (``row_min_width`` 13.5 at the tap stage). The compare units then spread up the channels, each outcome gate's registers over 100 um and more, and the walk loop lost about 40 ps: 1,324 endpoints failed at global route, the walk gates' enables worst (-116.6 ps, bank 7's ``out_terminal`` launched at 372.5 ps into a gate clocked at 137.9 ps) and 896 miss-queue store entries (-65.6 ps). Trial tree-10c keeps only the north 5 um of each channel, where the bank's clock buffer and the last drivers of its address sit beside the pins, and removes the rest of those rows with their taps: setup is met at global route after repair, for route-7's -23.3 ps, with 1,367 hold buffers by then against 2,062. On route-7's floorplan (tree-10b) the tree changes alone cut the skew to 91.0 ps but left bank 7's SRAM clock pin at 186.0 ps, its buffer still far south of the pin, and setup at global route at -40.7 ps; the floorplan change and the tree changes together are what met it. Trial tree-10d (the channel between banks 2 and 3 kept whole, as in route-7) stopped at the tree stage on a script fault that was fixed afterwards, and was not run again.
+
+Left after tree-10c at global route: the walk gates sit together at the centre of the core (115 to 121 um, 53 um) with their registers in four groups 40 to 98 um away, and their nets to the quarter buffers reach 100 to 158 ps; the capture gate of the clock-domain crossing lies 21.7 ps before the free registers; the insertion delay reads 323.2 ps on the estimate, for 314 ps. These are judged on the extracted layout of the clean-checkout run of commit ``beb9d47`` (route-8).
+
+Route-8, that run, reads on its extracted final layout at SS: skew 46.9 ps (route-7: 105.8 ps), the core clock's gated branches within 14.0 ps of the free registers (21.9 ps), insertion delay 297.4 ps (288.4 ps) and port skew 17.2 ps in sign-off (58.8 ps), with every port register within 30 ps of the mean at SS, TT and FF. The worst transition is 148.7 ps (286.8 ps), on the walk gates' nets to their quarter buffers, and the fabric clock's request gate lies 21.6 ps from its free registers, so the own clock-tree check still fails (Clean-checkout runs, Run route-8).
+
