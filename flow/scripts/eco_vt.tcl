@@ -465,6 +465,77 @@ if {$vt_step eq "paths"} {
       }
     }
   }
+
+  # Signal transition. The ECO stage repairs transitions on the wires before it routes every signal net again,
+  # and the new wires can take a net back over the limit: route-8's final layout had two pins at 326.1 ps at
+  # SS for 320 ps, on counters/issued_key[4], which an OA222x2 drives to two loads. Each net with a pin
+  # within FLOW_VT_SLEW_MARGIN percent (default 5) of its transition limit gets the SLVT twin of its driver,
+  # which has the same outline and pins (an OA222x2 driving 25 fF at SS: 158.4 ps of transition as LVT,
+  # 137.4 ps as SLVT), kept where hold stays at or above the margin or where it was.
+  set slew_margin [expr {[info exists ::env(FLOW_VT_SLEW_MARGIN)] ? $::env(FLOW_VT_SLEW_MARGIN) : 5.0}]
+  proc slew_nets {margin} {
+    set limit [sta::max_slew_check_limit]
+    if {$limit eq "" || $limit <= 0} {
+      error "eco_vt slew: no transition limit"
+    }
+    set nets [dict create]
+    set worst 0.0
+    set pins 0
+    foreach pin [get_pins -of_objects [get_cells *]] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew eq "INF"} {
+        continue
+      }
+      incr pins
+      set worst [expr {max($worst, $slew / $limit)}]
+      if {$slew > $limit * (1.0 - $margin / 100.0)} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict lappend nets [[sta::sta_to_db_net $net] getName] [format "%s %.1f" [get_full_name $pin] $slew]
+        }
+      }
+    }
+    # the pins' own worst against the timer's worst transition check, so that a unit mismatch between the
+    # two can't pass as no net near the limit
+    set timer_worst [expr {1.0 - [sta::max_slew_check_slack] / $limit}]
+    if {$pins < 1000 || abs($worst - $timer_worst) > 0.01} {
+      error [format "eco_vt slew: %d pins read, worst %.3f of the limit against the timer's %.3f" $pins $worst $timer_worst]
+    }
+    puts [format "eco_vt slew: %d pins read, worst transition %.1f%% of the limit %s, %d nets within %.1f%%" \
+            $pins [expr {$worst * 100.0}] $limit [dict size $nets] $margin]
+    return $nets
+  }
+  set slew_swaps 0
+  set margin [sta::time_ui_sta $hold_margin]
+  dict for {name pins} [slew_nets $slew_margin] {
+    set net [$block findNet $name]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      puts "eco_vt slew: $name ($pins) has no driving cell, left"
+      continue
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [[$cell getMaster] isSequential] || [string match ICG* $master]
+        || [$db findMaster [string range $master 0 end-1]SL] eq "NULL"} {
+      puts "eco_vt slew: $name ($pins) driven by $master, no twin to swap to, left"
+      continue
+    }
+    set hold_floor [expr {min([sta::worst_slack_cmd min], $margin)}]
+    swap_flavour [list $cell] L SL
+    if {[sta::worst_slack_cmd min] < $hold_floor} {
+      swap_flavour [list $cell] SL L
+      puts "eco_vt slew: $name ($pins) driven by [$cell getName], SLVT twin breaks hold, left"
+      continue
+    }
+    incr slew_swaps
+    puts "eco_vt slew: $name ($pins), [$cell getName] $master to SLVT"
+  }
+  puts "eco_vt slew: $slew_swaps drivers swapped"
+  set left [slew_nets 0.0]
+  if {[dict size $left]} {
+    puts "eco_vt slew: nets over the transition limit left: $left"
+  }
 }
 
 # every cell in its place, with its outline; count the swaps
