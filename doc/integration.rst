@@ -7,7 +7,7 @@ Integration notes
 Outline
 =======
 
-The block is a rectangle with the wide side east-west. In run route-7 (release 1.0) the die is 228.96 by 164.97 um (1.39:1), with the core 2.16 um inside each edge. The die is sized from the first synthesis and is never less than 212 um wide. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built from the repository with make, as given under Hand-off views.
+The block is a rectangle with the wide side east-west. In run route-9 (release 1.0) the die is 228.96 by 164.97 um (1.39:1), with the core 2.16 um inside each edge. The die is sized from the first synthesis and is never less than 212 um wide. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built from the repository with make, as given under Hand-off views.
 
 Signals route on M2 to M7 inside the block, and its own power grid takes M8 and M9 over the whole outline. No tracks are left for chip nets across the block, and the abstract covers M1 to M7 in full.
 
@@ -25,7 +25,7 @@ With a die of W by H um and the origin at its south-west corner, the bumps over 
 
 for every pair of integers i and j that gives a point inside the die. VDD and VSS alternate as a checkerboard. The centre bump (i = j = 0) carries VDD, and so does every bump with i + j even. The others carry VSS. If the package's bumps lie at chip coordinates (Xb + 50 m, Yb + 50 n), the block's origin must therefore be placed at Xb + 50 m - W/2, Yb + 50 n - H/2 for integers m and n such that the package's bump (m, n) carries VDD.
 
-For the die of route-7 the bumps are at these positions:
+For the die of route-9 (the same as route-7's) the bumps are at these positions:
 
 =========== ==========================================
 Axis        Bump positions in the block (um)
@@ -295,7 +295,7 @@ Each Liberty view is written by an OpenROAD run of its own, with only that corne
 
 The views are written from a copy of the functional SDC without ``set_driving_cell``, which ``make views`` makes at build time. With the driving cell in place, ``write_timing_model`` counts the driver of the clock ports into every arc (27 ps on every clock-to-output arc at SS in route-6b). Without it the arcs start at the pins, and the chip's own drivers and wires are timed at chip level. They also carry no on-chip-variation derate, because ``write_timing_model`` leaves out the SDC's ``set_timing_derate`` (route-6b's fast view came out the same with and without it). The chip applies its own derate to the block's arcs, and the block itself was closed with 5% on its cells and wires and 10% on its SRAMs.
 
-Every input has setup and hold arcs to its clock pin, every output a clock-to-output arc over its load, and each clock pin its earliest and latest clock tree path, which is the block's insertion delay. The chip's clock tree must balance the registers that talk to the block against that insertion. The port budgets of the SDC count from the mean clock arrival at the block's registers, so the mean is the point to aim at. These are route-7's figures, counted from an ideal edge at the clock pin. With the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin, the mean of ``core_clk`` at SS is 288.4 ps.
+Every input has setup and hold arcs to its clock pin, every output a clock-to-output arc over its load, and each clock pin its earliest and latest clock tree path, which is the block's insertion delay. The chip's clock tree must balance the registers that talk to the block against that insertion. The port budgets of the SDC count from the mean clock arrival at the block's registers, so the mean is the point to aim at. These are route-9's figures (rising edges), counted from an ideal edge at the clock pin; the earliest and latest paths are the views' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and the mean is the view writer's own count over the registers. With the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin, the mean of ``core_clk`` at SS is 297.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -308,43 +308,43 @@ Every input has setup and hold arcs to its clock pin, every output a clock-to-ou
      - Mean arrival (ps)
    * - ``core_clk``
      - SS
-     - 212.6
-     - 328.1
-     - 262.5
+     - 244.9
+     - 314.0
+     - 272.2
    * - ``core_clk``
      - TT
-     - 163.3
-     - 266.5
-     - 202.9
+     - 184.0
+     - 241.0
+     - 205.7
    * - ``core_clk``
      - FF
-     - 136.5
-     - 236.0
-     - 169.5
+     - 148.0
+     - 198.7
+     - 167.8
    * - ``ahb_hclk``
      - SS
-     - 97.6
-     - 114.4
-     - 105.5
+     - 125.9
+     - 159.1
+     - 139.8
    * - ``ahb_hclk``
      - TT
-     - 74.2
-     - 86.9
-     - 80.3
+     - 94.4
+     - 117.7
+     - 104.6
    * - ``ahb_hclk``
      - FF
-     - 60.9
-     - 71.2
-     - 66.0
+     - 76.3
+     - 94.3
+     - 84.6
 
-The arcs of a port differ between corners as the table below shows for two of them (route-6b, rising edges, outputs at 11.52 fF).
+The arcs of a port differ between corners as the table below shows for two of them (route-9, rising edges, outputs at 11.52 fF).
 
 =================================== ====== ====== ======
 Arc (ps)                            SS     TT     FF
 =================================== ====== ====== ======
-``req_valid`` setup to ``core_clk`` 108.6  65.8   46.5
-``req_valid`` hold to ``core_clk``  194.5  152.5  128.0
-``core_clk`` to ``vrd_valid``       478.0  354.3  283.1
+``req_valid`` setup to ``core_clk`` 102.6  64.5   57.1
+``req_valid`` hold to ``core_clk``  152.4  121.1  103.2
+``core_clk`` to ``vrd_valid``       473.8  349.4  278.2
 =================================== ====== ====== ======
 
 The SDC of each mode is the block's own, for flat timing of the chip with the block's netlist and SPEF, and for a chip that times the block again. Both SDCs source ``/opt/signoff/sdc.tcl`` of the ``signoff`` command for ``at_mean_arrival``, which places the port budgets at the register nearest the mean clock arrival. A chip that times the block with the Liberty views instead gives the block's ports the chip's own delays, and the budgets of Boundary timing then serve as the share that the block was closed with.
@@ -354,7 +354,7 @@ Pin positions
 
 .. pin order table, generated
 
-This section is generated by ``make pin-order`` (``scripts/pin_order.py``) from the final DEF of route-7, and the same command holds every pin to the pin order file of the flow. Centres are in um from the die's south-west corner.
+This section is generated by ``make pin-order`` (``scripts/pin_order.py``) from the final DEF of route-9, and the same command holds every pin to the pin order file of the flow. Centres are in um from the die's south-west corner.
 
 North edge, from the west end
 -----------------------------

@@ -2,7 +2,7 @@
 Power
 =====
 
-The block's power is judged at the peak workload: back-to-back 64-byte puts that all miss the cache, with every walk context busy and completions at full rate. Sign-off finds it on the final netlist at TT (0.7 V, 25 C) with extracted parasitics, the activity of the testbench's ``workload`` run and the functional SDC's period. The 13 SRAM macros have typical-only views with placeholder energies, so each macro counts with the specification's per-macro estimate instead (Design specification, Memories). Every figure in this chapter is therefore an estimate. The measured figures are those of route-7 (commit ``bf7e46f``, release 1.0), the layout that is handed off.
+The block's power is judged at the peak workload: back-to-back 64-byte puts that all miss the cache, with every walk context busy and completions at full rate. Sign-off finds it on the final netlist at TT (0.7 V, 25 C) with extracted parasitics, the activity of the testbench's ``workload`` run and the functional SDC's period. The 13 SRAM macros have typical-only views with placeholder energies, so each macro counts with the specification's per-macro estimate instead (Design specification, Memories). Every figure in this chapter is therefore an estimate. The measured figures are those of route-9 (commit ``c4c5ca3``), the signed-off layout that is handed off.
 
 Activity
 ========
@@ -28,25 +28,25 @@ macro                        count   figure per macro  total
 all macros                   13                        24.9 mW
 ============================ ======= ================= ==========
 
-Sign-off also reads each macro's Liberty view, so the power that it counts for a macro is the figure plus the view's own leakage, internal and switching power. Reads and writes are per core cycle. Powers are in mW, from route-7's power report.
+Sign-off also reads each macro's Liberty view, so the power that it counts for a macro is the figure plus the view's own leakage, internal and switching power. Reads and writes are per core cycle. Powers are in mW, from route-9's power report (sign-off's ``power/instances.tsv``).
 
 =================================================== ========= ========= ========= ========= ========= ========= =========
 instance                                            reads     writes    figure    leakage   internal  switching counted
 =================================================== ========= ========= ========= ========= ========= ========= =========
-``walk_engine/bank[0].sram/macro``                  0.396     0         2.4       0.129     0.006     0.165     2.699
-``walk_engine/bank[1].sram/macro``                  0.398     0         2.4       0.129     0.006     0.148     2.683
-``walk_engine/bank[2].sram/macro``                  0.399     0         2.4       0.129     0.006     0.104     2.639
-``walk_engine/bank[3].sram/macro``                  0.395     0         2.4       0.129     0.006     0.141     2.676
-``walk_engine/bank[4].sram/macro``                  0.309     0         2.4       0.129     0.005     0.173     2.707
-``walk_engine/bank[5].sram/macro``                  0.483     0         2.4       0.129     0.006     0.193     2.728
-``walk_engine/bank[6].sram/macro``                  0.658     0         2.4       0.129     0.006     0.199     2.734
-``walk_engine/bank[7].sram/macro``                  0.483     0         2.4       0.129     0.006     0.221     2.756
-``request/job_table/macro``                         0.348     0         0.9       0.129     0.007     0.020     1.056
-``counters/gen_ports[0].issued_port/sram/macro``    0.174     0.174     1.2       0.129     0.008     0.002     1.339
-``counters/gen_ports[0].completed_port/sram/macro`` 0.174     0.174     1.2       0.129     0.008     0.002     1.339
+``walk_engine/bank[0].sram/macro``                  0.396     0         2.4       0.129     0.006     0.196     2.730
+``walk_engine/bank[1].sram/macro``                  0.398     0         2.4       0.129     0.006     0.173     2.708
+``walk_engine/bank[2].sram/macro``                  0.399     0         2.4       0.129     0.006     0.114     2.649
+``walk_engine/bank[3].sram/macro``                  0.395     0         2.4       0.129     0.006     0.129     2.664
+``walk_engine/bank[4].sram/macro``                  0.309     0         2.4       0.129     0.005     0.159     2.693
+``walk_engine/bank[5].sram/macro``                  0.483     0         2.4       0.129     0.006     0.189     2.724
+``walk_engine/bank[6].sram/macro``                  0.658     0         2.4       0.129     0.006     0.213     2.748
+``walk_engine/bank[7].sram/macro``                  0.483     0         2.4       0.129     0.006     0.251     2.786
+``request/job_table/macro``                         0.348     0         0.9       0.129     0.007     0.023     1.058
+``counters/gen_ports[0].issued_port/sram/macro``    0.174     0.174     1.2       0.129     0.008     0.011     1.348
+``counters/gen_ports[0].completed_port/sram/macro`` 0.174     0.174     1.2       0.129     0.008     0.007     1.344
 ``counters/gen_ports[1].issued_port/sram/macro``    0.174     0.174     1.2       0.129     0.008     0.008     1.345
-``counters/gen_ports[1].completed_port/sram/macro`` 0.174     0.174     1.2       0.129     0.008     0.013     1.350
-all macros                                          4.565     0.695     24.9      1.676     0.085     1.390     28.051
+``counters/gen_ports[1].completed_port/sram/macro`` 0.174     0.174     1.2       0.129     0.008     0.014     1.350
+all macros                                          4.565     0.695     24.9      1.676     0.085     1.487     28.148
 =================================================== ========= ========= ========= ========= ========= ========= =========
 
 The node banks are not written during the workload, since the tree is programmed before the window opens. Every request reads the job table once, and each grant and each completion is one read and one write of a count macro, so the four count macros share 0.35 grants and 0.35 completions a cycle. The banks read 0.31 to 0.66 words a cycle, while the specification gives each of them the same figure.
@@ -54,41 +54,41 @@ The node banks are not written during the workload, since the tree is programmed
 What sign-off adds
 ------------------
 
-Route-7 counts 28.05 mW in the 13 macros against the specification's 24.9 mW. The other 3.15 mW comes from the macros' Liberty views, in which the kit's placeholder clock energy has already been set to zero (Design specification, Power estimate).
+Route-9 counts 28.15 mW in the 13 macros against the specification's 24.9 mW. The other 3.25 mW comes from the macros' Liberty views, in which the kit's placeholder clock energy has already been set to zero (Design specification, Power estimate).
 
-- Switching, 1.39 mW, is the power of charging the read-data nets, which OpenSTA books to the macro that drives them. It is the load of the wires and of the logic's input pins outside the macro, so it is not part of the specification's figure and is counted once.
+- Switching, 1.49 mW, is the power of charging the read-data nets, which OpenSTA books to the macro that drives them. It is the load of the wires and of the logic's input pins outside the macro, so it is not part of the specification's figure and is counted once.
 - Leakage, 1.68 mW, is the kit's placeholder of 128.9 uW for every macro, whatever its size.
 - Internal, 0.09 mW, is the kit's placeholder of 0.013 pJ for each transition of an address, data or enable pin.
 
-The specification does not say whether its figure includes leakage. If it is the whole power of a macro at the peak workload, as the view copies intend when each macro counts with its figure alone, the leakage and the pin energy, 1.76 mW together, are counted twice. They would be taken out by setting ``cell_leakage_power`` and the ``internal_power`` tables of every pin to zero in the copies that ``scripts/sram_views.py`` writes, not only those of the clock pins, with its check accepting those lines alone. That change has not been made. It would lower sign-off's power by 3.7% below the figures recorded for route-7 and lower the IR result with it, and the extra 1.76 mW errs on the side of a higher drop.
+The specification does not say whether its figure includes leakage. If it is the whole power of a macro at the peak workload, as the view copies intend when each macro counts with its figure alone, the leakage and the pin energy, 1.76 mW together, are counted twice. They would be taken out by setting ``cell_leakage_power`` and the ``internal_power`` tables of every pin to zero in the copies that ``scripts/sram_views.py`` writes, not only those of the clock pins, with its check accepting those lines alone. That change has not been made. It would lower sign-off's power by 3.7% below the figures recorded for route-9 and lower the IR result with it, and the extra 1.76 mW errs on the side of a higher drop.
 
 Block power
 ===========
 
-Route-7's whole sign-off run gives, at TT:
+Route-9's whole sign-off run gives, at TT:
 
 =============================================== ==========
 part                                            power
 =============================================== ==========
-internal (Liberty)                              12.53 mW
-switching                                       8.41 mW
+internal (Liberty)                              12.45 mW
+switching                                       8.52 mW
 leakage (Liberty)                               1.80 mW
 SRAM figures added                              24.90 mW
-total                                           47.64 mW
+total                                           47.67 mW
 =============================================== ==========
 
-By group, that is 7.13 mW in the clock network, 6.31 mW in sequential cells, 6.15 mW in combinational cells and 28.05 mW in the macros.
+By group, that is 6.92 mW in the clock network, 6.29 mW in sequential cells, 6.32 mW in combinational cells and 28.15 mW in the macros.
 
 Static IR drop
 ==============
 
-Sign-off solves each rail at the workload's own power (47.64 mW) with the bump pads' feed boxes on M9 as the only sources, and holds it to 2.4% (Design specification, IR budget). Static drop with fixed feed points is linear in the load currents, so the result at 1.25 times the peak power is sign-off's drop scaled by 1.25. ``make ir-scaled`` reads sign-off's terminal voltages and writes that result with a drop map of each rail. It fails on a missing or unreadable file, an empty rail, a log that does not match the voltages, or a drop over 3%, and ``make ir-scaled-cases`` runs it on one bad input of each kind.
+Sign-off solves each rail at the workload's own power (47.67 mW) with the bump pads' feed boxes on M9 as the only sources, and holds it to 2.4% (Design specification, IR budget). Static drop with fixed feed points is linear in the load currents, so the result at 1.25 times the peak power is sign-off's drop scaled by 1.25. ``make ir-scaled`` reads sign-off's terminal voltages and writes that result with a drop map of each rail. It fails on a missing or unreadable file, an empty rail, a log that does not match the voltages, or a drop over 3%, and ``make ir-scaled-cases`` runs it on one bad input of each kind.
 
 ===== ================== =================== ======== =========== ==============================
-rail  at 47.64 mW        at 1.25 times       limit    margin      worst terminal
+rail  at 47.67 mW        at 1.25 times       limit    margin      worst terminal
 ===== ================== =================== ======== =========== ==============================
-VDD   15.48 mV (2.21%)   19.35 mV (2.76%)    21.0 mV  0.24 pt     x 99.198, y 162.270 um, M1
-VSS   15.29 mV (2.18%)   19.11 mV (2.73%)    21.0 mV  0.27 pt     x 99.198, y 162.540 um, M1
+VDD   15.09 mV (2.16%)   18.86 mV (2.69%)    21.0 mV  0.31 pt     x 196.128, y 162.270 um, M1
+VSS   14.10 mV (2.01%)   17.62 mV (2.52%)    21.0 mV  0.48 pt     x 196.128, y 162.540 um, M1
 ===== ================== =================== ======== =========== ==============================
 
-Both worst points lie at the north end of the channel between banks 2 and 3, in the top row of cells. The maps of route-7 are runs/ir_vdd_route7.png and runs/ir_vss_route7.png, and those of route-6b are in the run record Static IR drop at 1.25 times power. The figures rest on the SRAMs' typical-only views and the specification's per-macro estimates, so they are estimates.
+Both worst points lie at the north end of the channel between banks 6 and 7, in the top row of cells (route-7's lay at the same place between banks 2 and 3, x 99.198 um). The maps of route-9 are runs/ir_vdd_route9.png and runs/ir_vss_route9.png, those of route-7 runs/ir_vdd_route7.png and runs/ir_vss_route7.png, and those of route-6b are in the run record Static IR drop at 1.25 times power. The figures rest on the SRAMs' typical-only views and the specification's per-macro estimates, so they are estimates.

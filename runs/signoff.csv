@@ -13,7 +13,7 @@ yarkergate_mag,exceptions,15
 yarkergate_mag,hold_slack_ns,0.003252
 yarkergate_mag,max_delays_ns,0.94
 yarkergate_mag,period_ns,0.943
-yarkergate_mag,power_mw,47.6708
+yarkergate_mag,power_mw,47.671
 yarkergate_mag,setup_slack_ns,0.001795
 yarkergate_mag,synth_cells,49826
 yarkergate_mag,timed_endpoints,38785

@@ -4,41 +4,45 @@
 
 ![routed block](runs/routed.png)
 
-The routed block of run `route-8` (commit `beb9d47`; the cells, coloured by unit, without the fill): the eight node banks along the north edge in four mirrored pairs, each channel between them with rows only at its north end, where the bank's clock buffer and address drivers stand; the walk engine (purple) below the banks, the range cache (blue) and request unit (orange) beside the request pins on the west edge, the miss queue (red), verdict unit (green), count macros and counters (brown) on the south edge, and the AHB slave and clock-domain crossing in the north-west corner.
+The routed block of run `route-9` (commit `c4c5ca3`; the cells, coloured by unit, without the fill): the eight node banks along the north edge in four mirrored pairs, each channel between them with rows only at its north end, where the bank's clock buffer and address drivers stand; the walk engine (purple) below the banks, the range cache (blue) and request unit (orange) beside the request pins on the west edge, the miss queue (red), verdict unit (green), count macros and counters (brown) on the south edge, and the AHB slave and clock-domain crossing in the north-west corner.
 
 ## Targets and measured results
 
-The design is **not signed off**. Run `route-8` is `make signoff` in a fresh clone of commit `beb9d47` with an empty HOME, uninterrupted from synthesis to the hand-off views in 2 h 0 min (Clean-checkout runs, in `runs/`). Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF meets setup, hold and port skew at every corner and passes 27 checks, among them slack, clocks, routing, DRC, LVS, equivalence, gate-level simulation, crossings, power and static IR drop. It fails on two: the electrical check, where two signal pins in the counter unit see 326.1 ps of transition at SS for 320 ps, and the record of the figures, which commit `3d0c8dd` brings up to date from the run's report, with the transition row in `signoff/pending`; a second whole `signoff run` on route-8's databases at that commit gives **SIGNOFF OPEN**, 28 passed, open: electrical. Of route-8's own checks, the netlist simulation, the port-register check at SS, TT and FF, the cell check, the scaled IR drop, the pin order and the hand-off views pass, and the clock-tree check fails at every corner on transitions (a row in `signoff/pending`).
+The design is **signed off: SIGNOFF PASS**. Run `route-9` is `make signoff` in a fresh clone of commit `c4c5ca3` with an empty HOME, uninterrupted from synthesis to the hand-off views in 2 h 51 min (Clean-checkout runs, in `runs/`). Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable:
 
-Release 1.0 stays commit `bf7e46f` (tag `v1.0`), the commit of run `route-7`, which is not signed off either. `signoff run --release` was not run, since items stay pending.
+    SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+`signoff run --release` on route-9's databases at that commit also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.0 (tag `v1.0`) is the commit that brings in route-9's records on top of `c4c5ca3`, which changes only the README, `runs/`, `doc/` and the project's own pending row; the earlier release candidate `bf7e46f` (route-7) was not signed off and no longer carries the tag.
+
+Of route-9's own checks, the netlist simulation, the port-register check at SS, TT and FF, the cell check, the scaled IR drop, the pin order and the hand-off views pass. The own clock-tree check fails at every corner on transitions, so `make signoff` exits with status 2 after writing every result; it stands in `signoff/pending` as a row of the project's own (Status, Open).
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| hit throughput, `bench_hit_cycles_per_check` | at most 1.0 | 1.0 | `route-8`, `beb9d47`, bench |
-| hit latency, `bench_hit_latency_cycles` | at most 5 | 5 | `route-8`, bench |
-| miss latency, 12 levels, `bench_miss_latency_cycles` | at most 32 | 31 | `route-8`, bench |
-| miss throughput, address-order nodes, `bench_miss_cycles_per_check` | at most 3.0 | 2.88 | `route-8`, bench |
-| miss throughput, level-order nodes | at most 3.0 | 2.847 | `route-8`, bench |
-| walks that all end on level 12 (reported) | none | 3.43 | `route-8`, bench |
-| core clock at SS with OCV, routed | slack not negative | +1.8 ps (TT +154.2 ps, FF +220.7 ps; shift +659.8 ps at SS) | `route-8`, whole `signoff run` |
-| hold, routed | slack not negative | +3.3 ps at FF, +8.8 ps at TT, +10.3 ps at SS, both modes | `route-8`, whole `signoff run` |
-| port skew at SS | 5% of the period (47.15 ps) | 17.2 ps (route-7: 58.8 ps) | `route-8`, whole `signoff run` |
-| port registers from the mean (the Clock tree targets) | 30 ps | none over at SS, TT or FF (route-7: 44 over at SS) | `route-8`, own check |
-| clock tree: transition, gated branches, skew, insertion at SS | 85 ps, 20 ps, 94.3 ps, 314 ps | 148.7 ps, 14.0 ps (fabric clock 21.6 ps), 46.9 ps, 297.4 ps (route-7: 286.8, 21.9, 105.8, 288.4 ps) | `route-8`, own check |
-| clock slew at the registers, TT | 60 ps | 46.14 ps | `route-8`, whole `signoff run` |
-| signal transition, SS | 320 ps | 326.1 ps on 2 pins | `route-8`, whole `signoff run` |
-| placed cells | about 50,000 | 53,410 routed, 1,493 of them hold buffers (route-7: 54,231 and 2,347) | `route-8`, whole `signoff run` |
+| hit throughput, `bench_hit_cycles_per_check` | at most 1.0 | 1.0 | `route-9`, `c4c5ca3`, bench |
+| hit latency, `bench_hit_latency_cycles` | at most 5 | 5 | `route-9`, bench |
+| miss latency, 12 levels, `bench_miss_latency_cycles` | at most 32 | 31 | `route-9`, bench |
+| miss throughput, address-order nodes, `bench_miss_cycles_per_check` | at most 3.0 | 2.88 | `route-9`, bench |
+| miss throughput, level-order nodes | at most 3.0 | 2.847 | `route-9`, bench |
+| walks that all end on level 12 (reported) | none | 3.43 | `route-9`, bench |
+| core clock at SS with OCV, routed | slack not negative | +1.8 ps (TT +154.2 ps, FF +220.7 ps; shift +659.8 ps at SS) | `route-9`, whole `signoff run` |
+| hold, routed | slack not negative | +3.3 ps at FF, +8.8 ps at TT, +10.3 ps at SS, both modes | `route-9`, whole `signoff run` |
+| port skew at SS | 5% of the period (47.15 ps) | 17.2 ps (route-7: 58.8 ps) | `route-9`, whole `signoff run` |
+| port registers from the mean (the Clock tree targets) | 30 ps | none over at SS, TT or FF (route-7: 44 over at SS) | `route-9`, own check |
+| clock tree: transition, gated branches, skew, insertion at SS | 85 ps, 20 ps, 94.3 ps, 314 ps | 148.7 ps, 14.0 ps (fabric clock 21.6 ps), 46.9 ps, 297.4 ps (route-7: 286.8, 21.9, 105.8, 288.4 ps) | `route-9`, own check |
+| clock slew at the registers, TT | 60 ps | 46.14 ps | `route-9`, whole `signoff run` |
+| signal transition, SS | 320 ps | 310.6 ps (route-8: 326.1 ps on 2 pins) | `route-9`, whole `signoff run` |
+| placed cells | about 50,000 | 53,410 routed, 1,493 of them hold buffers (route-7: 54,231 and 2,347) | `route-9`, whole `signoff run` |
 | `CACHE_ENTRIES` | 24 to 48 | 24 (32 gave 55,825 synthesised cells) | synthesis, `7589d59` |
-| utilisation | 56% | 57.9% routed | `route-8`, whole `signoff run` |
-| outline | about 1.4:1, at least 212 um wide, at most 37,800 um2 | 228.96 x 164.97 um (1.39:1, 37,771.5 um2) | `route-8`, whole `signoff run` |
-| SLVT share | at most 32% of the cells | 4.4% of the cells (2,376), 3.6% of the area, after the VT stage's 103 swaps; no dont-use cell | `route-8`, own cell check |
-| signal layers | M1 to M7 | M2 to M7 (M2 102,620 um, M3 159,948, M4 143,807, M5 70,627, M6 104,437, M7 9,555 um; 590,993 um and 697,032 vias), M8 and M9 power only | `route-8`, whole `signoff run` |
-| peak power (estimate) | none | 47.67 mW at TT over the peak workload, of which 28.15 mW in the 13 SRAMs and 1.80 mW leakage | `route-8`, whole `signoff run` |
-| static IR drop (estimate) | 2.4% a rail at the workload's power | 2.16% (15.1 mV), fed only at the bumps | `route-8`, whole `signoff run` |
-| static IR drop at 1.25 times the power (estimate) | 3% a rail | VDD 2.69%, VSS 2.52% (`make ir-scaled` on sign-off's own rail voltages) | `route-8` |
-| DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass; detailed routing and the ECO stage end with 0 router violations; the kit has no antenna rules | `route-8`, whole `signoff run` |
+| utilisation | 56% | 57.9% routed | `route-9`, whole `signoff run` |
+| outline | about 1.4:1, at least 212 um wide, at most 37,800 um2 | 228.96 x 164.97 um (1.39:1, 37,771.5 um2) | `route-9`, whole `signoff run` |
+| SLVT share | at most 32% of the cells | 4.5% of the cells (2,379), 3.6% of the area, after the VT stage's 106 swaps; no dont-use cell | `route-9`, own cell check |
+| signal layers | M1 to M7 | M2 to M7 (M2 102,620 um, M3 159,948, M4 143,807, M5 70,627, M6 104,437, M7 9,555 um; 590,993 um and 697,032 vias), M8 and M9 power only | `route-9`, whole `signoff run` |
+| peak power (estimate) | none | 47.67 mW at TT over the peak workload, of which 28.15 mW in the 13 SRAMs and 1.80 mW leakage | `route-9`, whole `signoff run` |
+| static IR drop (estimate) | 2.4% a rail at the workload's power | 2.16% (15.1 mV), fed only at the bumps | `route-9`, whole `signoff run` |
+| static IR drop at 1.25 times the power (estimate) | 3% a rail | VDD 2.69%, VSS 2.52% (`make ir-scaled` on sign-off's own rail voltages) | `route-9` |
+| DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass; detailed routing and the ECO stage end with 0 router violations; the kit has no antenna rules | `route-9`, whole `signoff run` |
 
-Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual, whose per-macro figures are still route-7's).
+Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s; `c4c5ca3`, 704 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual).
 
 ## Status
 
@@ -46,18 +50,18 @@ Closed:
 - The full-size RTL passes its self-checking testbench (twelve runs) through `signoff`, on the RTL and as gate-level runs of the synthesised and final netlists; 30 of 30 mutants and 19 of 20 in control logic are caught, and the survivor (94) is shown equivalent by two proofs run outside the repository (Testbench on the full RTL). Coverage: 100% of lines, 431 of 432 branches.
 - The two Murphi models of the deregistration protocol and of the pipeline pass (`make model`, outside CI).
 - The placed design meets the floorplan rules (`make check-plan`) and its constraints (`signoff run --early`).
-- Setup, hold and port skew are met in both modes at SS, TT and FF on the routed block (route-8). The causes read in route-7's clock paths were fixed at the tree stage: the leaf balancer had delayed a tree net's driver for one early register on it and so made seven leaves about 55 ps late, the compare units' port registers among them; each wide gate net now reaches its leaves through a buffer per quarter; and the channels between the banks keep rows at their north end, where the SRAM clock buffers stand beside their pins. Setup after the ECO stage went from -27.0 to -4.8 ps, the VT stage made 103 swaps for 443, and hold buffers fell from 2,347 to 1,493 (Clock tree, hold buffers and port timing).
+- Whole sign-off: SIGNOFF PASS on route-9's final layout, from one uninterrupted `make signoff` of commit `c4c5ca3` in a fresh clone with an empty HOME (2 h 51 min).
+- Setup, hold and port skew are met in both modes at SS, TT and FF on the routed block (route-9: setup +1.8 ps at SS, hold +3.3 ps at FF, port skew 17.2 ps for 47.15 ps). The causes read in route-7's clock paths were fixed at the tree stage: the leaf balancer had delayed a tree net's driver for one early register on it and so made seven leaves about 55 ps late, the compare units' port registers among them; each wide gate net now reaches its leaves through a buffer per quarter; and the channels between the banks keep rows at their north end, where the SRAM clock buffers stand beside their pins. Setup after the ECO stage went from -27.0 to -4.8 ps, the VT stage made 106 swaps for 443, and hold buffers fell from 2,347 to 1,493 (route-6b: 7,225; Clock tree, hold buffers and port timing).
+- Signal transition: the ECO stage's rerouting had left two counter-unit pins at 326.1 ps at SS for 320 ps (route-8). The VT stage now gives the SLVT twin of its driver, with the same outline and pins, to each net within 5% of the limit; in route-9 three drivers were swapped and the worst transition is 310.6 ps.
 - The own port-register check passes at SS, TT and FF.
 - The design-review findings each have a test or a run, and all 24 are closed (Design review).
-- The hand-off views (`make views`: GDS, abstract LEF with the bump supply pins, Liberty at SS, TT and FF written one corner a session, netlists, SPEF, SDC) are built from route-8's final database and hold to each other; the pin order is read from the final DEF and holds to `flow/pin_order.cfg`; both checks refuse their bad inputs.
-- The static drop of each rail at 1.25 times the workload's power is derived from sign-off's own rail voltages (VDD 2.69%, VSS 2.52% in route-8, for 3%).
-- `make signoff` runs from a clean checkout through the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views (route-8, 2 h 0 min).
+- The hand-off views (`make views`: GDS, abstract LEF with the bump supply pins, Liberty at SS, TT and FF written one corner a session, netlists, SPEF, SDC) are built from route-9's final database and hold to each other; the pin order is read from the final DEF and holds to `flow/pin_order.cfg`; both checks refuse their bad inputs.
+- The static drop of each rail at 1.25 times the workload's power is derived from sign-off's own rail voltages (VDD 2.69%, VSS 2.52% in route-9, for 3%; maps runs/ir_vdd_route9.png and runs/ir_vss_route9.png).
+- `make signoff` runs from a clean checkout through the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views (route-9, 2 h 51 min).
 
 Open:
-- Signal transition at SS: two pins of the counter unit (`counters/gen_ports[1].issued_port/_238_/A` and `place5603/A`) see 326.1 ps for 320 ps in route-8, on the net `counters/issued_key[4]` that an OA222x2 drives; a scripted ECO on the routed database is next (row in `signoff/pending`).
-- The own clock-tree check fails at every corner on transitions: the nets from the eight walk gates, which sit together at the centre of the core with their registers in four groups 40 to 98 um away, to their quarter buffers reach up to 148.7 ps at SS (85 ps), and the fabric clock's request gate branch lies 21.6 ps from its free registers (20 ps). Skew, the core clock's gated branches and the insertion delay pass. Larger gates, copies of each gate by location, late gates lifted a level and a buffer per quarter were tried; a copy of each walk gate at each register group is next.
+- The own clock-tree check fails at every corner on transitions (40 misses at SS, 23 at TT, 17 at FF in route-9): the nets from the eight walk gates, which sit together at the centre of the core with their registers in four groups 40 to 98 um away, to their quarter buffers reach up to 148.7 ps at SS (85 ps), some range-cache gates' like nets 86 to 109 ps, and the fabric clock's request gate branch lies 21.6 ps from its free registers (20 ps). Skew, the core clock's gated branches and the insertion delay pass. Larger gates, copies of each gate by location, late gates lifted a level and a buffer per quarter were tried in full runs; a repeater on each long wire to a quarter buffer was tried to global route (Tree stage, eleventh trials). The row stays in `signoff/pending` with its figures. Sign-off's own clock checks (port skew, clock slew at the registers) pass.
 - The wire parasitics before detailed routing were measured against the extraction on route-6b (Wire parasitics before detailed routing); no margin is set.
-- The reference manual's Power chapter and the integration notes' latency and port-arc figures are still route-7's and route-6b's, and say so.
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
 
 ## Building and testing
