@@ -93,3 +93,19 @@ Left after tree-10c at global route: the walk gates sit together at the centre o
 
 Route-8, that run, reads on its extracted final layout at SS: skew 46.9 ps (route-7: 105.8 ps), the core clock's gated branches within 14.0 ps of the free registers (21.9 ps), insertion delay 297.4 ps (288.4 ps) and port skew 17.2 ps in sign-off (58.8 ps), with every port register within 30 ps of the mean at SS, TT and FF. The worst transition is 148.7 ps (286.8 ps), on the walk gates' nets to their quarter buffers, and the fabric clock's request gate lies 21.6 ps from its free registers, so the own clock-tree check still fails (Clean-checkout runs, Run route-8).
 
+
+Tree stage, eleventh trials
+---------------------------
+
+Route-9's tree stage log (commit ``c4c5ca3``, the same tree as route-8) puts the eight walk gates' registers at 321.4 to 323.9 ps before the gate balancing and 326.6 to 331.6 ps after it, against a free median of 324.3 ps, with no balancing buffer at any walk gate: a repeater's delay on a walk gate's net would make its registers late unless the gate's own clock comes earlier. Each trial adds a BUFx12 halfway along every wire from a clock gate to one of its quarter buffers that lies more than 45 um from the gate (Manhattan, pin to pin): 77 repeaters on 36 gates (``repeat_gate_spokes`` in ``flow/scripts/clock_balance.tcl``, run by ``FLOW_GATE_SPOKES``, off by default). Both ran commit ``c4c5ca3``'s scripts with that step from route-9's flat database, to global route at three threads; the clock-tree figures are the project's clock-tree check at SS on the global-route estimate, beside route-9's own global-route database read the same way.
+
+=========================================================== =============== ===== ================= ==== ========== ========= ===== ======
+trial                                                       tree stage (ps) hold  global route (ps) hold worst      worst     skew  misses
+                                                            WNS, TNS        bufs  WNS, TNS          bufs transition branch    (ps)  at SS
+=========================================================== =============== ===== ================= ==== ========== ========= ===== ======
+route-9 (commit ``c4c5ca3``)                                -5.8, -22.7     1,230 0.0, 0.0          137  158.3      21.7      57.2  48
+tree-11a: repeaters, each repeated gate lifted a level      stopped         --    --                --   --         --        --    --
+tree-11b: repeaters                                         -4.4, -9.3      1,311 -9.1, -15.1       271  119.2      27.9      79.5  10
+=========================================================== =============== ===== ================= ==== ========== ========= ===== ======
+
+In tree-11a each repeated gate's clock pin was also moved to the input net of the tree buffer that drove it, to take the repeater's delay out of the level above. The gate balancing then put 13 and 61 buffers at the gates' clock pins in its first two rounds, and the walk gates' registers came at 371.0 to 397.8 ps for a free mean of 328.9 ps at the tree stage, 42 to 69 ps late; the trial was stopped there. In tree-11b the walk gates' registers came at 332.6 to 339.1 ps at the tree stage, within 10 ps of the free mean (330.0 ps), and the tree's misses at SS fell from 48 to 10 on the estimate, the worst transition from 158.3 to 119.2 ps, and the skew rose from 57.2 to 79.5 ps. Left: walk_context[4], whose quarter buffers lie farthest, still sees 106.5 to 118.1 ps at its repeaters and quarter buffers, since halfway is still about 50 um from the gate, and its branch lies 27.9 ps after the free registers; a leaf of the counter unit reaches 119.2 ps; and setup at global route after repair is -9.1 ps (TNS -15.1 ps) where route-9's was met, with 271 hold buffers at global route for 137. The trial was not carried to detailed routing. Next: the gate placed at the centre of its quarter buffers and repeaters spaced by the whole length of the gate's net, with the branch held to the free registers at the tree stage.

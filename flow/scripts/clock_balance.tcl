@@ -761,3 +761,65 @@ proc copy_gates_by_location {size span} {
   }
   puts "gate copies: [llength $gates] gates, $copies copies"
 }
+
+# A repeater halfway along each wire from a clock gate to one of its quarter buffers that lies more than
+# length um (Manhattan, pin to pin) from the gate, and the gate's clock pin moved up to the input net of the
+# tree buffer that drove it, so that the repeater's delay comes out of the builder's level above the gate
+# rather than late on the gated registers. In route-8 the walk gates sat at the centre of the core with their
+# quarter buffers 40 to 98 um away, and those wires reached 148.7 ps of transition at SS once routed, while
+# the walk gates' registers came at the free registers' median at the tree stage, with no room for a
+# repeater's delay.
+proc repeat_gate_spokes {master length {lift 1}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set buffer [$db findMaster $master]
+  set micron [$block getDbUnitsPerMicron]
+  set gates 0
+  set added 0
+  set lifted 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    lassign [[$inst findITerm GCLK] getAvgXY] found gx gy
+    set far {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal] || ![string match *_mid* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $gx) + abs($y - $gy) > $length * $micron} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    foreach entry $far {
+      lassign $entry iterm x y
+      set name [[$iterm getInst] getName]_rep
+      $iterm disconnect
+      lassign [outside_macros [expr {($x + $gx) / 2}] [expr {($y + $gy) / 2}] $buffer] px py
+      place_clock_buffer $buffer $name $gclk ${name}_net $px $py
+      $iterm connect [$block findNet ${name}_net]
+      incr added
+    }
+    incr gates
+    # the gate's clock pin one level up the tree, where its driver is a tree buffer
+    set clk [$inst findITerm CLK]
+    set driver [[$clk getNet] getFirstOutput]
+    if {$lift && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper ne "NULL"} {
+        $clk disconnect
+        $clk connect $upper
+        incr lifted
+      }
+    }
+  }
+  puts "gate spokes: $gates gates, $added repeaters, $lifted gates lifted a level"
+}

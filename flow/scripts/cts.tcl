@@ -56,6 +56,10 @@ report_branches ahb_hclk
 # library gives the x8 half the x4's output slew at that load.
 flatten_gate_trees ICGx8DC_ASAP7_75t_L BUFx12_ASAP7_75t_L 16 45
 buffer_gate_nets BUFx12_ASAP7_75t_L 80
+set gate_spokes [expr {[info exists ::env(FLOW_GATE_SPOKES)] ? $::env(FLOW_GATE_SPOKES) : "none"}]
+if {$gate_spokes ne "none"} {
+  repeat_gate_spokes BUFx12_ASAP7_75t_L {*}$gate_spokes
+}
 balance_gates core_clk BUFx2_ASAP7_75t_L
 balance_gates ahb_hclk BUFx2_ASAP7_75t_L
 
