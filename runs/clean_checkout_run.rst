@@ -29,7 +29,7 @@ The worst signal transition is 310.6 ps at SS (``counters/_1816_/A1``, for 320 p
 
    SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-with ``release: true`` in its report. The layout picture ``runs/routed.png`` and the drop maps ``runs/ir_vdd_route9.png`` and ``runs/ir_vss_route9.png`` are drawn from route-9's final database and sign-off's rail voltages, and ``runs/signoff.csv`` is written from its whole ``signoff run`` (the power moved by 0.0002 mW against route-8's).
+with ``release: true`` in its report. With the records commit ``0fd4982`` pulled into the clone, a second ``signoff run --release`` on the same databases, from 19:09 to 19:33 UTC, gave the same line with ``release: true``; that commit carries tag ``v1.0``. The layout picture ``runs/routed.png`` and the drop maps ``runs/ir_vdd_route9.png`` and ``runs/ir_vss_route9.png`` are drawn from route-9's final database and sign-off's rail voltages, and ``runs/signoff.csv`` is written from its whole ``signoff run`` (the power moved by 0.0002 mW against route-8's).
 
 Route-9 figures
 ---------------
