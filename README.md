@@ -12,7 +12,7 @@ The design is **signed off: SIGNOFF PASS**. Run `route-9` is `make signoff` in a
 
     SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-`signoff run --release` on route-9's databases at that commit also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.0 (tag `v1.0`) is commit `0fd4982`, which brings in route-9's records on top of `c4c5ca3` and where `signoff run --release` on the same databases passes again, which changes only the README, `runs/`, `doc/` and the project's own pending row; the earlier release candidate `bf7e46f` (route-7) was not signed off and no longer carries the tag.
+`signoff run --release` on route-9's databases at that commit also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.0 (tag `v1.0`) is commit `0fd4982`, which brings in route-9's records on top of `c4c5ca3` (the README, `runs/`, `doc/` and the project's own pending row change, no flow or RTL file) and where `signoff run --release` on the same databases passes again. The earlier release candidate `bf7e46f` (route-7) was not signed off and no longer carries the tag. Commits after the tag add a tree-stage option that is off by default, with its trials (Status, Open).
 
 Of route-9's own checks, the netlist simulation, the port-register check at SS, TT and FF, the cell check, the scaled IR drop, the pin order and the hand-off views pass. The own clock-tree check fails at every corner on transitions, so `make signoff` exits with status 2 after writing every result; it stands in `signoff/pending` as a row of the project's own (Status, Open).
 
