@@ -17,10 +17,10 @@ core clock                       ``core_clk``, 0.943 ns
 fabric clock                     ``ahb_hclk``, 2.5 ns, asynchronous to ``core_clk``
 scan shift clock                 both clock ports at 10 ns in mode ``shift``
 resets                           ``core_rst_n``, ``ahb_hresetn``, both active low
-cache size                       parameter ``CACHE_ENTRIES``, 32
+cache size                       parameter ``CACHE_ENTRIES``, 24 (24 to 48 accepted)
 ================================ ==========================================================
 
-The cache entries dominate the area. Any value of ``CACHE_ENTRIES`` from 24 to 48 may be chosen after trial synthesis, because the throughput and latency targets do not depend on it.
+The cache entries dominate the area. Any value of ``CACHE_ENTRIES`` from 24 to 48 may be chosen after trial synthesis, because the throughput and latency targets do not depend on it. Trial synthesis with 32 entries gave 55,825 cells, and the design uses 24 (commit ``7589d59`` on).
 
 Pipeline
 ========
@@ -313,6 +313,8 @@ The tree has these targets at SS, TT and FF on the extracted layout. Latencies a
      - a third of the period, so that 5% OCV on the launch and capture clocks (at most 10% of the insertion delay) costs no more than about the setup uncertainty
 
 The port's own net is left out of the transition target, because the chip's driver sets its edge. The project's clock-tree check measures these items on the final layout at each corner, and the port-register check measures the first.
+
+Placement puts a clock gate at the middle of its registers, which is where the long gate nets come from. Each walk context's gate clocks the context's miss fields, 117 registers of which 96 hold the first and last address of the walk. Those addresses feed the owner multiplexer of every bank's compare unit, and the compare units stand beside the eight banks along the north edge in four mirrored pairs, so the placer draws each context's registers into four groups, 234 to 245 um of half-perimeter in all, while the gate stays at their middle near the engine's choice logic, which drives its enable (83 to 139 ps of setup slack at SS on the enable after placement). A range-cache entry's 118 registers spread over 119 to 211 um in the same way. One gate then reaches its registers over up to about 100 um of wire in each direction: in route-9 the walk gates' nets to their quarter buffers reached 148.7 ps of transition at SS once routed.
 
 The tree stage builds the tree in these steps (``flow/scripts/cts.tcl``):
 

@@ -109,3 +109,37 @@ tree-11b: repeaters                                         -4.4, -9.3      1,31
 =========================================================== =============== ===== ================= ==== ========== ========= ===== ======
 
 In tree-11a each repeated gate's clock pin was also moved to the input net of the tree buffer that drove it, to take the repeater's delay out of the level above. The gate balancing then put 13 and 61 buffers at the gates' clock pins in its first two rounds, and the walk gates' registers came at 371.0 to 397.8 ps for a free mean of 328.9 ps at the tree stage, 42 to 69 ps late; the trial was stopped there. In tree-11b the walk gates' registers came at 332.6 to 339.1 ps at the tree stage, within 10 ps of the free mean (330.0 ps), and the tree's misses at SS fell from 48 to 10 on the estimate, the worst transition from 158.3 to 119.2 ps, and the skew rose from 57.2 to 79.5 ps. Left: walk_context[4], whose quarter buffers lie farthest, still sees 106.5 to 118.1 ps at its repeaters and quarter buffers, since halfway is still about 50 um from the gate, and its branch lies 27.9 ps after the free registers; a leaf of the counter unit reaches 119.2 ps; and setup at global route after repair is -9.1 ps (TNS -15.1 ps) where route-9's was met, with 271 hold buffers at global route for 137. The trial was not carried to detailed routing. Next: the gate placed at the centre of its quarter buffers and repeaters spaced by the whole length of the gate's net, with the branch held to the free registers at the tree stage.
+
+Tree stage, twelfth trials
+--------------------------
+
+Cause. Placement puts each clock gate at the middle of its registers. A walk context's gate clocks its 117 miss-field registers, 96 of which hold the walk's first and last address; those feed the owner multiplexer of every bank's compare unit, beside the eight banks along the north edge, so each context's registers lie in four groups over 234 to 245 um of half-perimeter and the gate sits at their middle, near the engine's choice logic that drives its enable (83 to 139 ps of setup slack at SS on the enable after placement). A range-cache entry's 118 registers spread over 119 to 211 um. The fabric clock's request gate is the other miss: at the tree stage its 48 registers came 16.5 ps after the free registers, and two stage gates 18.4 and 19.5 ps after, each after one delay buffer at its clock pin for a deficit under 18 ps; the gate balancing can only delay a branch. These figures were read on the flat and tree-stage databases of this session's rebuild of route-9's flow (below) with a script kept outside the repository.
+
+Every trial below ran from the flat database of ``make`` of the working tree at ``f739116`` (synthesis to the flat stage at four threads; with every new option off it gives route-9's figures: tree-stage repair -5.8 ps, global route 0.0 ps, 1,230 and 137 hold buffers, and the clock-tree check at SS on the global-route estimate 48 misses, worst 158.3 ps, worst core branch 21.7 ps, fabric branch 19.5 ps, as in tree-11's table). With the options at their defaults the tree stage of the final scripts writes a log identical to that run's (run ``tree-12v``). The tree-stage figures are the stage's own report on the placement estimate at SS; the clock-tree columns are the project's check at SS on the global-route estimate (``scripts/clock_tree.tcl``, global-route wires). Four threads each, two to four at a time.
+
+=========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
+trial                                                       tree stage (ps) hold  global route (ps) hold worst      worst  fabric inser- misses
+                                                            WNS, TNS        bufs  WNS, TNS          bufs transition branch branch tion   at SS
+=========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
+route-9's flow (``f739116``, options off)                   -5.8, -22.7     1,230 0.0, 0.0          137  158.3      21.7   19.5   323.2  48
+tree-12d: a BUFx12 beside the gate for each far quarter     -3.0, -5.6      1,273 -12.4, -21.3      347  151.9      35.4   16.3   --     14
+tree-12g: far quarter buffers moved beside the gate, floor  -28.3, -213.5   1,230 -31.7, -521.8     370  243.3      36.3   8.6    317.4  58
+tree-12l: chains every 50 um, gate clocked earlier by a tap -13.8, -62.1    1,148 -19.2, -176.9     217  83.8       23.8   7.6    335.0  6
+=========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
+
+Stopped at the tree stage or its repair (no global route):
+
+* tree-12a, tree-12b: a copy of each gate wider than 80 or 60 um at each group of its registers within that span, before the tree is built (``copy_wide_gates``, ``FLOW_WIDE_GATES``; 138 and 228 copies on 40 and 42 of 45 gates). The free registers' median after the tree stage rose from 324.3 to 358.6 and 342.7 ps, which the insertion-delay target (314 ps at SS on the final layout, route-9 297.4 ps from a tree-stage median of 324.3 ps) does not allow. Stopped in the repair.
+* tree-12c: far quarters (over 45 um) driven by a copy of the gate beside them, clocked from the free tree's nearest buffer input that arrives no later than the gate's own clock within 30 um, widened to 67.5 um (``hang_gate_copies``, ``FLOW_GATE_HANG``). The free tree has few nets at that arrival: 51 of 77 quarters found none, and the 26 that did were fed from 46 um away on average and up to 134 ps early.
+* tree-12h, tree-12i: tree-12c with the copy's clock taken at the free median less 100 or 80 ps: 47 and 41 quarters found no net, and the nets found lay up to 66 um away.
+* tree-12e: tree-12g with the branch count rounded as before: the walk gates each took one or two delay buffers and their branches came 1.7 to 16.0 ps after the free median at the tree stage, with their registers spread over 20 to 38 ps.
+* tree-12f: tree-12d with the gate balancing filling only whole buffers (``FLOW_GATE_FILL=floor``): walk and range-cache branches still up to 17 ps after the free mean, and 418 leaf delay buffers.
+* tree-12j, tree-12k: tree-12l's chains (50 and 40 um) with each gate's clock pin put on the earlier net itself, without a tap: the free median rose to 387.4 and 420.3 ps before the gate balancing and 344.9 and 359.5 ps after it, since the gates' clock pins and wires loaded the tree's upper nets (the register tree's root among them). tree-12j's repair ended at -15.5 ps.
+* tree-12m: tree-12l at 18 ps a chain buffer: free mean 348.4 ps at the tree stage.
+* tree-12n: tree-12l with BUFx4 taps: free median 331.3 ps before the gate balancing and free mean 338.0 ps after; 20 of 36 gates found no earlier net, and range-cache branches came 16 to 20 ps late at the tree stage.
+
+Reading of tree-12l, the closest. Chains of BUFx12 from beside the gate, one every 50 um or less to each quarter buffer more than 45 um away (``chain_gate_spokes``, ``FLOW_GATE_CHAIN="45 50 25 25"``, 155 buffers on 36 gates), meet the transition target on the global-route estimate everywhere in the tree: worst 83.8 ps at SS for 85 ps, where route-9's flow has 158.3 ps and 47 transition misses. The chains add two buffers to a far quarter's path, and the gate's clock must come that much earlier: a BUFx12 tap beside an earlier tree net within 25 to 56 um takes it off that net, two taps at most a net. Only 16 of 36 gates found such a net, so the branches of the others came late: five branches lie 20.3 to 23.8 ps after the free registers (range-cache entries 0, 3, 13 and 15 and walk context 3). The taps and the balancing raised the free mean to 346.3 ps at the tree stage, and the insertion delay reads 335.0 ps on the global-route estimate, for which route-9's flow reads 323.2 ps and route-9's final layout 297.4 ps. Setup after the global-route repair is -19.2 ps where route-9's is 0.0 ps. The fabric clock's branches, raised to the latest (``FLOW_AHB_LATEST``) with the whole-buffer balancing, lie within 7.6 ps of each other (route-9's flow: 19.5 ps on the estimate, 21.6 ps on the final layout), with its transition at most 42.2 ps.
+
+Run ``tree-12o`` repeated tree-12l with a tap shared by gates within 30 um of it (``FLOW_GATE_CHAIN="45 50 25 25 BUFx12_ASAP7_75t_L 30"``). Its tree stage gave tree-12l's figures exactly (16 of 36 gates clocked earlier, free mean 346.3 ps): none of the 20 other gates lay within 30 um of a tap on a net early enough for it, and it was stopped in the repair. What is left is the early clock for those 20 gates, mostly the range-cache entries at the south-west corner, where no tree net within 56 um arrives 75 ps (three stages of 25 ps) before the gate's own clock; a smaller allowance a stage (18 ps, tree-12m) found 18.
+
+None of these meets every target of the Clock tree section on the estimate, so none went to detailed routing and no release run was made: the tree-stage options all stay off by default, and release 1.0 stays the release. Stage times under four-run load: tree 490 to 712 s, tree repair 713 to 845 s, global route 1,347 to 1,591 s.

@@ -48,8 +48,8 @@ set core_area [expr {[$core dx] / $micron * [$core dy] / $micron}]
 if {$core_area <= 0} {
   fail "no core area"
 }
-set area [dict create macro 0.0 physical 0.0 lvt 0.0 slvt 0.0 other 0.0]
-set count [dict create macro 0 physical 0 lvt 0 slvt 0 other 0]
+set area [dict create macro 0.0 physical 0.0 tap 0.0 lvt 0.0 slvt 0.0 other 0.0]
+set count [dict create macro 0 physical 0 tap 0 lvt 0 slvt 0 other 0]
 set banned [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -68,6 +68,11 @@ foreach inst [$block getInsts] {
   }
   dict set area $kind [expr {[dict get $area $kind] + $cell_area}]
   dict incr count $kind
+  # the taps alone as well, which the sign-off's utilisation counts with the cells and macros
+  if {[string match TAPCELL* $name]} {
+    dict set area tap [expr {[dict get $area tap] + $cell_area}]
+    dict incr count tap
+  }
   if {$kind in {lvt slvt other} && ![regexp {^HAxp5_ASAP7_75t_} $name]} {
     foreach pattern $dont_use {
       if {[string match $pattern $name]} {
@@ -88,8 +93,9 @@ set without [expr {100.0 * ($cells_area + [dict get $area macro]) / $core_area}]
 set with [expr {100.0 * ($cells_area + [dict get $area macro] + [dict get $area physical]) / $core_area}]
 puts [format "core %.1f um2: standard cells %.1f um2 (%d), macros %.1f um2 (%d), taps and fill %.1f um2 (%d)" \
   $core_area $cells_area $cells [dict get $area macro] [dict get $count macro] [dict get $area physical] [dict get $count physical]]
-puts [format "utilisation %.1f%% of the core with cells and macros, %.1f%% with taps and fill as well, limit %.1f%% (56%% at the floorplan)" \
-  $without $with $utilisation_limit]
+set with_taps [expr {100.0 * ($cells_area + [dict get $area macro] + [dict get $area tap]) / $core_area}]
+puts [format "utilisation %.1f%% of the core with cells and macros, %.1f%% with the %d taps as well (what the sign-off's utilisation counts), %.1f%% with taps and fill, limit %.1f%% on the first (56%% at the floorplan)" \
+  $without $with_taps [dict get $count tap] $with $utilisation_limit]
 if {$without > $utilisation_limit} {
   lappend failures [format "utilisation %.1f%% over %.1f%%" $without $utilisation_limit]
 }

@@ -152,7 +152,9 @@ proc balance_target {port} {
 
 # Leaf nets whose registers arrive more than half a buffer before the target get buffers ahead of their
 # driver (a tree buffer or a clock gate), as many as the last round's delay a buffer asks for.
-proc balance_leaves {port master wide_master {tolerance 6.0} {rounds 3}} {
+# With target latest, the target is the latest branch's mean where that comes after the free registers'
+# median, so that a late gated branch has the free registers raised to it.
+proc balance_leaves {port master wide_master {tolerance 6.0} {rounds 3} {target_mode median}} {
   global balance_index
   if {![info exists balance_index]} {
     set balance_index 0
@@ -160,6 +162,13 @@ proc balance_leaves {port master wide_master {tolerance 6.0} {rounds 3}} {
   set block [ord::get_db_block]
   set step 18.0
   set target [balance_target $port]
+  if {$target_mode eq "latest"} {
+    dict for {branch values} [branch_arrivals $port] {
+      if {$branch ne "free"} {
+        set target [expr {max($target, [mean_of $values])}]
+      }
+    }
+  }
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set leaves [leaf_arrivals $port]
@@ -655,12 +664,17 @@ proc split_sinks {sinks size {span 0}} {
 
 # gated branches raised to the free registers' median by buffers at the gate's clock pin, where the delay
 # also gives the enable paths their time back
-proc balance_gates {port master {rounds 3}} {
+# With fill floor, a branch gets only as many buffers as fit whole into its deficit at the step first
+# assumed (26 ps) and then measured, so that none overshoots, and the leaf balancing after it takes up the
+# rest leaf by leaf. With round, the count is rounded at 18 ps a buffer: in the trials with the far quarters
+# re-driven, every walk gate got one or two buffers for a deficit of about 10 to 15 ps, and the walk
+# branches came 9 to 21 ps after the free registers.
+proc balance_gates {port master {rounds 3} {fill round}} {
   global balance_index
   if {![info exists balance_index]} {
     set balance_index 0
   }
-  set step 18.0
+  set step [expr {$fill eq "floor" ? 26.0 : 18.0}]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals [branch_arrivals $port]
@@ -672,10 +686,16 @@ proc balance_gates {port master {rounds 3}} {
         continue
       }
       set deficit [expr {$target - [mean_of $values]}]
-      if {$deficit <= $step / 2} {
+      if {$fill eq "floor"} {
+        set count [expr {int(floor($deficit / $step))}]
+      } elseif {$deficit <= $step / 2} {
+        continue
+      } else {
+        set count [expr {int(round($deficit / $step))}]
+      }
+      if {$count < 1} {
         continue
       }
-      set count [expr {int(round($deficit / $step))}]
       for {set index 0} {$index < $count} {incr index} {
         delay_clock_pin $branch/CLK $master clkdelay_$balance_index
         incr balance_index
@@ -697,7 +717,7 @@ proc balance_gates {port master {rounds 3}} {
       set gained [expr {$gained + [mean_of [dict get $after $branch]] - $mean}]
       incr buffers $count
     }
-    set step [expr {max(4.0, $gained / $buffers)}]
+    set step [expr {max($fill eq "floor" ? 12.0 : 4.0, $gained / $buffers)}]
   }
 }
 
@@ -769,7 +789,12 @@ proc copy_gates_by_location {size span} {
 # quarter buffers 40 to 98 um away, and those wires reached 148.7 ps of transition at SS once routed, while
 # the walk gates' registers came at the free registers' median at the tree stage, with no room for a
 # repeater's delay.
-proc repeat_gate_spokes {master length {lift 1}} {
+# With at below 0.5 the repeater stands that share of the way from the gate instead: at 0 each far quarter
+# has a driver of its own beside the gate (a star), so that the gate drives only those short nets.
+# With at negative, no repeater is added: each far quarter buffer itself moves that share of the way
+# towards the gate (-1: beside it), so that it drives the long wire and the gate only short ones, with no
+# level added to the branch.
+proc repeat_gate_spokes {master length {lift 1} {at 0.5}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set buffer [$db findMaster $master]
@@ -801,9 +826,21 @@ proc repeat_gate_spokes {master length {lift 1}} {
     }
     foreach entry $far {
       lassign $entry iterm x y
+      if {$at < 0} {
+        set quarter [$iterm getInst]
+        lassign [$quarter getLocation] qx qy
+        # the buffer's origin moved as its input pin moves
+        lassign [outside_macros [expr {round($qx - $at * ($gx - $x))}] [expr {round($qy - $at * ($gy - $y))}] \
+          [$quarter getMaster]] px py
+        $quarter setLocation $px $py
+        $quarter setPlacementStatus PLACED
+        incr added
+        continue
+      }
       set name [[$iterm getInst] getName]_rep
       $iterm disconnect
-      lassign [outside_macros [expr {($x + $gx) / 2}] [expr {($y + $gy) / 2}] $buffer] px py
+      lassign [outside_macros [expr {round($gx + $at * ($x - $gx))}] [expr {round($gy + $at * ($y - $gy))}] \
+        $buffer] px py
       place_clock_buffer $buffer $name $gclk ${name}_net $px $py
       $iterm connect [$block findNet ${name}_net]
       incr added
@@ -822,4 +859,316 @@ proc repeat_gate_spokes {master length {lift 1}} {
     }
   }
   puts "gate spokes: $gates gates, $added repeaters, $lifted gates lifted a level"
+}
+
+# Before the tree is built: each clock gate whose registers lie wider than span um of half-perimeter gets a
+# copy of itself at the middle of each group of its registers within span (halved along the longer side),
+# on the same clock, enable and test enable, and the gate itself moves to its first group's middle. The
+# tree builder then reaches each copy on the ungated tree, and the enable, a data net, carries the distance.
+# Placement leaves a clock gate at the middle of all its registers: the walk gates' registers, which feed
+# the compare logic of all eight banks, form four groups 40 to 98 um from that middle, and route-9's wires
+# from those gates to their quarter buffers reached 148.7 ps of transition at SS. Not used by default: on
+# route-9's flat database (trials tree-12a and tree-12b, 138 and 228 copies at 80 and 60 um) the free registers'
+# median after the tree stage rose from 324.3 to 358.6 and 342.7 ps, beyond what the insertion-delay target allows.
+proc copy_wide_gates {span} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set split 0
+  set copies 0
+  foreach inst $gates {
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [split_sinks $sinks [llength $sinks] $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set index 0
+    set places {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign [$sink getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      lappend places [format "%d at (%.1f, %.1f)" [llength $group] [expr {double($x) / $micron}] \
+        [expr {double($y) / $micron}]]
+      if {$index == 0} {
+        $inst setLocation $x $y
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
+        foreach term {CLK ENA SE} {
+          set source [[$inst findITerm $term] getNet]
+          if {$source ne "NULL"} {
+            [$gate findITerm $term] connect $source
+          }
+        }
+        set net [odb::dbNet_create $block [$inst getName]_copy${index}_gclk]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $net
+        }
+        incr copies
+      }
+      incr index
+    }
+    incr split
+    puts "wide gate [$inst getName]: [join $places {, }]"
+  }
+  puts "wide gates: $split of [llength $gates] gates wider than $span um, $copies copies"
+}
+
+# After the gate trees are flattened: each quarter buffer that lies more than length um (Manhattan, pin to
+# pin) from its clock gate gets a copy of the gate beside it, which drives it in place of the gate. The copy,
+# on the gate's enable and test enable, takes its clock from the input net of a free tree buffer within
+# radius um (widened by half up to three times where none is found) whose arrival is the latest not after
+# the gate's own, and the gate balancing then raises it to the free registers like any early gate. The wire
+# from the gate to that quarter then carries the enable, a data net, and the clock reaches the quarter on the
+# free tree. In route-9 the walk gates' wires to quarter buffers 40 to 98 um away reached 148.7 ps of
+# transition at SS once routed, for 85 ps; copies made before the tree was built (one at each group of the
+# gate's registers within 80 um, 138 copies, trial tree-12a) raised the free registers' median from 324.3 to
+# 358.6 ps.
+proc hang_gate_copies {port length radius {advance none}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set micron [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set candidates [free_clock_pins $port]
+  set median [balance_target $port]
+  set uses [dict create]
+  set gates 0
+  set copies 0
+  set unplaced 0
+  foreach branch [dict keys [branch_arrivals $port]] {
+    if {$branch eq "free"} {
+      continue
+    }
+    set inst [$block findInst $branch]
+    set gclk [[$inst findITerm GCLK] getNet]
+    # the gate's own clock arrival, or, with advance given, the free registers' median less advance ps, the
+    # delay that a copy driving its quarter over short nets is taken to add (gate, quarter and leaf buffer)
+    if {$advance eq "none"} {
+      set target [get_property [get_pins $branch/CLK] arrival_max_rise]
+    } else {
+      set target [expr {$median - $advance}]
+    }
+    lassign [[$inst findITerm GCLK] getAvgXY] found gx gy
+    set far {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal] || ![string match *_mid* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $gx) + abs($y - $gy) > $length * $micron} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    incr gates
+    set index 0
+    foreach entry $far {
+      lassign $entry iterm x y
+      # the latest free tree net within reach that is not later than the gate's clock
+      set choice NULL
+      set reach $radius
+      for {set try 0} {$try < 3 && $choice eq "NULL"} {incr try} {
+        set best -inf
+        foreach candidate $candidates {
+          lassign $candidate net arrival px py
+          set distance [expr {(abs($px - $x) + abs($py - $y)) / double($micron)}]
+          if {$distance > $reach || $arrival > $target + 2.0 || [dict exists $uses [$net getName]] && \
+              [dict get $uses [$net getName]] >= 2} {
+            continue
+          }
+          # each micron weighs as 0.2 ps early
+          set score [expr {$arrival - 0.2 * $distance}]
+          if {$score > $best} {
+            set best $score
+            set choice $candidate
+          }
+        }
+        set reach [expr {$reach * 1.5}]
+      }
+      if {$choice eq "NULL"} {
+        puts "gate copy: no free clock net near [[$iterm getInst] getName]"
+        incr unplaced
+        continue
+      }
+      lassign $choice net arrival px py
+      dict incr uses [$net getName]
+      set name ${branch}_copy$index
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach term {ENA SE} {
+        set source [[$inst findITerm $term] getNet]
+        if {$source ne "NULL"} {
+          [$gate findITerm $term] connect $source
+        }
+      }
+      [$gate findITerm CLK] connect $net
+      set driven [odb::dbNet_create $block ${name}_gclk]
+      $driven setSigType CLOCK
+      [$gate findITerm GCLK] connect $driven
+      $iterm disconnect
+      $iterm connect $driven
+      lassign [outside_macros $x $y [$inst getMaster]] cx cy
+      $gate setLocation $cx $cy
+      $gate setPlacementStatus PLACED
+      puts [format "gate copy %-64s for %-40s clock from %-28s %6.1f ps (gate %6.1f), %5.1f um away" $name \
+        [[$iterm getInst] getName] [$net getName] $arrival $target \
+        [expr {(abs($px - $x) + abs($py - $y)) / double($micron)}]]
+      incr index
+      incr copies
+    }
+  }
+  puts "gate copies: $copies copies for $gates gates of $port, $unplaced quarters left on their gate"
+}
+
+# Each clock gate with a quarter buffer more than length um (Manhattan, pin to pin) away drives each such
+# quarter through a chain of BUFx12: one beside the gate and one every step um or less on the straight line to
+# the quarter, so that no wire of the gated branch is longer than step, and the gate drives only short nets.
+# The chain's delay is taken out ahead of the gate: its clock pin moves to the latest net of the tree within
+# reach um of it that arrives at least per_stage ps for each buffer of its longest chain before the gate's own
+# clock, and the gate balancing then raises what comes early. The walk gates stand at the middle of the core,
+# where the tree's upper levels run, so an early clock lies near them, while their registers' groups lie up to
+# about 100 um away (route-9: 148.7 ps of transition at SS once routed on those wires, for 85 ps). A single
+# driver beside the gate (trial tree-12d) left 151.9 ps on the farthest quarters at global route.
+# With share given (um), a gate within share of a tap already placed joins that tap, up to four gates a tap,
+# so that every far gate can find an early clock while the upper nets take no more than two taps each: with
+# two taps a net and no sharing (trial tree-12l), 16 of 36 gates found none, and their branches came 15 to
+# 24 ps after the free registers at global route.
+proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} {share 0}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set buffer [$db findMaster $master]
+  set micron [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set candidates [free_clock_pins $port]
+  set gates 0
+  set added 0
+  set moved 0
+  set uses [dict create]
+  set taps [dict create]
+  foreach branch [dict keys [branch_arrivals $port]] {
+    if {$branch eq "free"} {
+      continue
+    }
+    set inst [$block findInst $branch]
+    set gclk [[$inst findITerm GCLK] getNet]
+    lassign [[$inst findITerm GCLK] getAvgXY] found gx gy
+    set far {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isOutputSignal] || ![string match *_mid* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double($micron)}]
+      if {$distance > $length} {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    incr gates
+    set longest 0
+    foreach entry $far {
+      lassign $entry iterm x y distance
+      set stages [expr {int(ceil($distance / $step))}]
+      set longest [expr {max($longest, $stages)}]
+      $iterm disconnect
+      set feed $gclk
+      set name [[$iterm getInst] getName]_chain
+      for {set index 0} {$index < $stages} {incr index} {
+        set share [expr {double($index) / $stages}]
+        lassign [outside_macros [expr {round($gx + $share * ($x - $gx))}] [expr {round($gy + $share * ($y - $gy))}] \
+          $buffer] px py
+        place_clock_buffer $buffer ${name}$index $feed ${name}${index}_net $px $py
+        set feed [$block findNet ${name}${index}_net]
+        incr added
+      }
+      $iterm connect $feed
+    }
+    # the gate's clock from an earlier net nearby
+    set clk [$inst findITerm CLK]
+    lassign [$clk getAvgXY] found cx cy
+    set arrival [get_property [get_pins $branch/CLK] arrival_max_rise]
+    # one stage more for the tap buffer that takes the clock off that net
+    set limit [expr {$arrival - $per_stage * ($longest + 1)}]
+    set choice NULL
+    set radius $reach
+    for {set try 0} {$try < 3 && $choice eq "NULL"} {incr try} {
+      set best -inf
+      foreach candidate $candidates {
+        lassign $candidate net early px py
+        set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($micron)}]
+        if {$distance > $radius || $early > $limit || [dict exists $uses [$net getName]] && \
+            [dict get $uses [$net getName]] >= 2 && ![dict exists $taps [$net getName]]} {
+          continue
+        }
+        # a shared tap is reached only within share and below four gates
+        if {[dict exists $taps [$net getName]] && ($distance > $share || [dict get $taps [$net getName]] >= 4)} {
+          continue
+        }
+        set score [expr {$early - 0.2 * $distance}]
+        if {$score > $best} {
+          set best $score
+          set choice $candidate
+        }
+      }
+      set radius [expr {$radius * 1.5}]
+    }
+    if {$choice eq "NULL"} {
+      puts [format "gate chain %-56s %d quarters, longest %d buffers, clock kept at %.1f ps (none by %.1f ps near)" \
+        $branch [llength $far] $longest $arrival $limit]
+      continue
+    }
+    # A tap buffer beside the chosen net's buffer input drives the gate's clock pin, so that the upper net
+    # takes one buffer input and no wire: with the gates' clock pins on the upper nets themselves (trial
+    # tree-12j), the free registers' median rose from 324.3 to 387.4 ps before the gate balancing.
+    lassign $choice net early px py
+    $clk disconnect
+    if {[dict exists $taps [$net getName]]} {
+      $clk connect $net
+      dict incr taps [$net getName]
+      incr moved
+    } else {
+      dict incr uses [$net getName]
+      set tap ${branch}_tap
+      place_clock_buffer [expr {$tap_master eq "" ? $buffer : [$db findMaster $tap_master]}] $tap $net ${tap}_net $px $py
+      $clk connect [$block findNet ${tap}_net]
+      if {$share > 0} {
+        # the tap's output as a candidate for later gates, at the tap's input arrival
+        lappend candidates [list [$block findNet ${tap}_net] $early $px $py]
+        dict set taps ${tap}_net 1
+      }
+      incr added
+      incr moved
+    }
+    puts [format "gate chain %-56s %d quarters, longest %d buffers, clock from %s at %.1f ps (was %.1f), %.1f um away" \
+      $branch [llength $far] $longest [$net getName] $early $arrival [expr {(abs($px - $cx) + abs($py - $cy)) / double($micron)}]]
+  }
+  puts "gate chains: $gates gates, $added buffers, $moved gates clocked earlier"
 }

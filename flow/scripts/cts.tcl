@@ -39,6 +39,14 @@ if {$gate_copy ne "none"} {
   detailed_placement
 }
 
+# clock gates whose registers lie in groups far apart get a copy at each group, where FLOW_WIDE_GATES gives
+# the group's span (um of half-perimeter); "none" leaves every gate single
+set wide_gates [expr {[info exists ::env(FLOW_WIDE_GATES)] ? $::env(FLOW_WIDE_GATES) : "none"}]
+if {$wide_gates ne "none"} {
+  copy_wide_gates $wide_gates
+  detailed_placement
+}
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -60,14 +68,33 @@ set gate_spokes [expr {[info exists ::env(FLOW_GATE_SPOKES)] ? $::env(FLOW_GATE_
 if {$gate_spokes ne "none"} {
   repeat_gate_spokes BUFx12_ASAP7_75t_L {*}$gate_spokes
 }
-balance_gates core_clk BUFx2_ASAP7_75t_L
-balance_gates ahb_hclk BUFx2_ASAP7_75t_L
+# far quarters of a gate on copies of it fed from the free tree, where FLOW_GATE_HANG gives the distance
+# from the gate and the reach into the free tree (um); "none" leaves them on their gate
+set gate_hang [expr {[info exists ::env(FLOW_GATE_HANG)] ? $::env(FLOW_GATE_HANG) : "none"}]
+if {$gate_hang ne "none"} {
+  hang_gate_copies core_clk {*}$gate_hang
+}
+# far quarters of a gate on chains of buffers, with the gate clocked earlier, where FLOW_GATE_CHAIN gives the
+# distance from the gate, the longest wire, the reach for the earlier clock (um) and the delay taken for
+# each buffer (ps); "none" leaves them on their gate
+set gate_chain [expr {[info exists ::env(FLOW_GATE_CHAIN)] ? $::env(FLOW_GATE_CHAIN) : "none"}]
+if {$gate_chain ne "none"} {
+  chain_gate_spokes core_clk BUFx12_ASAP7_75t_L {*}$gate_chain
+}
+set gate_fill [expr {[info exists ::env(FLOW_GATE_FILL)] ? $::env(FLOW_GATE_FILL) : "round"}]
+balance_gates core_clk BUFx2_ASAP7_75t_L 3 $gate_fill
+balance_gates ahb_hclk BUFx2_ASAP7_75t_L 3 $gate_fill
 
 # early leaves
 # The builder leaves the leaf nets 295 to 360 ps from the port. Leaves more than half a buffer before the
 # free registers' median are delayed to it.
 balance_leaves core_clk BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
-balance_leaves ahb_hclk BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The fabric clock's request gate drives its 48 registers through leaf buffers 16 ps after its free
+# registers at the tree stage (route-9: 21.6 ps once routed, for 20 ps), which the gate balancing cannot
+# take back, so with FLOW_AHB_LATEST set the free registers are raised to the latest branch instead. The
+# fabric clock has no insertion-delay target, and its ports' budgets follow its mean latency.
+set ahb_target [expr {[info exists ::env(FLOW_AHB_LATEST)] && $::env(FLOW_AHB_LATEST) ? "latest" : "median"}]
+balance_leaves ahb_hclk BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L 6.0 3 $ahb_target
 
 # SRAMs at the same target
 # A BUFx4 took 60 to 90 ps into an SRAM clock pin (25 fF) at the slow corner, with an 84 ps slew, so each

@@ -86,7 +86,11 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_re
 estimate_parasitics -global_routing
 # The last-gasp phase of setup repair ran 500 to 800 iterations in route-2 and the third pass with the
 # worst slack unchanged, lowering only the total; it is skipped, and what remains is left to an ECO stage.
-repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
+# FLOW_GRT_SETUP_MARGIN (ps) has the setup repair aim that far above zero, for the slack that detailed
+# routing takes (route-9: 0.0 ps here, -29.5 ps after detailed routing)
+set setup_margin [expr {[info exists ::env(FLOW_GRT_SETUP_MARGIN)] ? $::env(FLOW_GRT_SETUP_MARGIN) : 0}]
+puts "setup margin $setup_margin ps"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 replace_dont_use
 global_route -start_incremental

@@ -8,7 +8,7 @@ The routed block of run `route-9` (commit `c4c5ca3`; the cells, coloured by unit
 
 ## Targets and measured results
 
-The design is **signed off: SIGNOFF PASS**. Run `route-9` is `make signoff` in a fresh clone of commit `c4c5ca3` with an empty HOME, uninterrupted from synthesis to the hand-off views in 2 h 51 min (Clean-checkout runs, in `runs/`). Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable:
+**`signoff run` passes (SIGNOFF PASS); one of the block's own checks, the clock tree, is open, so `make signoff` exits with status 2** (Status, Open). Run `route-9` is `make signoff` in a fresh clone of commit `c4c5ca3` with an empty HOME, uninterrupted from synthesis to the hand-off views in 2 h 51 min (Clean-checkout runs, in `runs/`). Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable:
 
     SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
@@ -33,7 +33,7 @@ Of route-9's own checks, the netlist simulation, the port-register check at SS, 
 | signal transition, SS | 320 ps | 310.6 ps (route-8: 326.1 ps on 2 pins) | `route-9`, whole `signoff run` |
 | placed cells | about 50,000 | 53,410 routed, 1,493 of them hold buffers (route-7: 54,231 and 2,347) | `route-9`, whole `signoff run` |
 | `CACHE_ENTRIES` | 24 to 48 | 24 (32 gave 55,825 synthesised cells) | synthesis, `7589d59` |
-| utilisation | 56% | 57.9% routed | `route-9`, whole `signoff run` |
+| utilisation | 56% | 57.9% routed: cells, taps and macros over the core, as sign-off counts it; the own cell check also prints 57.6% without the taps, the figure that it holds to its 70% bound | `route-9`, whole `signoff run` |
 | outline | about 1.4:1, at least 212 um wide, at most 37,800 um2 | 228.96 x 164.97 um (1.39:1, 37,771.5 um2) | `route-9`, whole `signoff run` |
 | SLVT share | at most 32% of the cells | 4.5% of the cells (2,379), 3.6% of the area, after the VT stage's 106 swaps; no dont-use cell | `route-9`, own cell check |
 | signal layers | M1 to M7 | M2 to M7 (M2 102,620 um, M3 159,948, M4 143,807, M5 70,627, M6 104,437, M7 9,555 um; 590,993 um and 697,032 vias), M8 and M9 power only | `route-9`, whole `signoff run` |
