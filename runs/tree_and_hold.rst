@@ -115,13 +115,13 @@ Tree stage, twelfth trials
 
 Cause. Placement puts each clock gate at the middle of its registers. A walk context's gate clocks its 117 miss-field registers, 96 of which hold the walk's first and last address; those feed the owner multiplexer of every bank's compare unit, beside the eight banks along the north edge, so each context's registers lie in four groups over 234 to 245 um of half-perimeter and the gate sits at their middle, near the engine's choice logic that drives its enable (83 to 139 ps of setup slack at SS on the enable after placement). A range-cache entry's 118 registers spread over 119 to 211 um. The fabric clock's request gate is the other miss: at the tree stage its 48 registers came 16.5 ps after the free registers, and two stage gates 18.4 and 19.5 ps after, each after one delay buffer at its clock pin for a deficit under 18 ps; the gate balancing can only delay a branch. These figures were read on the flat and tree-stage databases of this session's rebuild of route-9's flow (below) with a script kept outside the repository.
 
-Every trial below ran from the flat database of ``make`` of the working tree at ``f739116`` (synthesis to the flat stage at four threads; with every new option off it gives route-9's figures: tree-stage repair -5.8 ps, global route 0.0 ps, 1,230 and 137 hold buffers, and the clock-tree check at SS on the global-route estimate 48 misses, worst 158.3 ps, worst core branch 21.7 ps, fabric branch 19.5 ps, as in tree-11's table). With the options at their defaults the tree stage of the final scripts writes a log identical to that run's (run ``tree-12v``). The tree-stage figures are the stage's own report on the placement estimate at SS; the clock-tree columns are the project's check at SS on the global-route estimate (``scripts/clock_tree.tcl``, global-route wires). Four threads each, two to four at a time.
+Every trial below ran from the flat database of run ``rebuild-12``, ``make`` of the working tree at ``f739116`` with this section's options added (synthesis to global route at four threads; the scripts are those of commit ``94e0b8b``, and with every option off they give route-9's figures: tree-stage repair -5.8 ps, global route 0.0 ps, 1,230 and 137 hold buffers, and the clock-tree check at SS on the global-route estimate 48 misses, worst 158.3 ps, worst core branch 21.7 ps, fabric branch 19.5 ps, as in tree-11's table). With the options at their defaults the tree stage of the final scripts writes a log identical to that run's (run ``tree-12v``). The tree-stage figures are the stage's own report on the placement estimate at SS; the clock-tree columns are the project's check at SS on the global-route estimate (``scripts/clock_tree.tcl``, global-route wires). Four threads each, two to four at a time.
 
 =========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
 trial                                                       tree stage (ps) hold  global route (ps) hold worst      worst  fabric inser- misses
                                                             WNS, TNS        bufs  WNS, TNS          bufs transition branch branch tion   at SS
 =========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
-route-9's flow (``f739116``, options off)                   -5.8, -22.7     1,230 0.0, 0.0          137  158.3      21.7   19.5   323.2  48
+rebuild-12: route-9's flow, options off                     -5.8, -22.7     1,230 0.0, 0.0          137  158.3      21.7   19.5   323.2  48
 tree-12d: a BUFx12 beside the gate for each far quarter     -3.0, -5.6      1,273 -12.4, -21.3      347  151.9      35.4   16.3   --     14
 tree-12g: far quarter buffers moved beside the gate, floor  -28.3, -213.5   1,230 -31.7, -521.8     370  243.3      36.3   8.6    317.4  58
 tree-12l: chains every 50 um, gate clocked earlier by a tap -13.8, -62.1    1,148 -19.2, -176.9     217  83.8       23.8   7.6    335.0  6
@@ -136,6 +136,7 @@ Stopped at the tree stage or its repair (no global route):
 * tree-12f: tree-12d with the gate balancing filling only whole buffers (``FLOW_GATE_FILL=floor``): walk and range-cache branches still up to 17 ps after the free mean, and 418 leaf delay buffers.
 * tree-12j, tree-12k: tree-12l's chains (50 and 40 um) with each gate's clock pin put on the earlier net itself, without a tap: the free median rose to 387.4 and 420.3 ps before the gate balancing and 344.9 and 359.5 ps after it, since the gates' clock pins and wires loaded the tree's upper nets (the register tree's root among them). tree-12j's repair ended at -15.5 ps.
 * tree-12m: tree-12l at 18 ps a chain buffer: free mean 348.4 ps at the tree stage.
+* tree-12p: tree-12o at 15 ps a stage and 40 um of reach: 18 of 36 gates clocked earlier, free mean 345.7 ps at the tree stage and range-cache branches up to 24 ps after it.
 * tree-12n: tree-12l with BUFx4 taps: free median 331.3 ps before the gate balancing and free mean 338.0 ps after; 20 of 36 gates found no earlier net, and range-cache branches came 16 to 20 ps late at the tree stage.
 
 Reading of tree-12l, the closest. Chains of BUFx12 from beside the gate, one every 50 um or less to each quarter buffer more than 45 um away (``chain_gate_spokes``, ``FLOW_GATE_CHAIN="45 50 25 25"``, 155 buffers on 36 gates), meet the transition target on the global-route estimate everywhere in the tree: worst 83.8 ps at SS for 85 ps, where route-9's flow has 158.3 ps and 47 transition misses. The chains add two buffers to a far quarter's path, and the gate's clock must come that much earlier: a BUFx12 tap beside an earlier tree net within 25 to 56 um takes it off that net, two taps at most a net. Only 16 of 36 gates found such a net, so the branches of the others came late: five branches lie 20.3 to 23.8 ps after the free registers (range-cache entries 0, 3, 13 and 15 and walk context 3). The taps and the balancing raised the free mean to 346.3 ps at the tree stage, and the insertion delay reads 335.0 ps on the global-route estimate, for which route-9's flow reads 323.2 ps and route-9's final layout 297.4 ps. Setup after the global-route repair is -19.2 ps where route-9's is 0.0 ps. The fabric clock's branches, raised to the latest (``FLOW_AHB_LATEST``) with the whole-buffer balancing, lie within 7.6 ps of each other (route-9's flow: 19.5 ps on the estimate, 21.6 ps on the final layout), with its transition at most 42.2 ps.

@@ -191,3 +191,22 @@ measured but its source in the estimate was not traced. Total wire capacitance a
 extraction (``SS.spef`` of ``6_final``) agree with ``5_2_route.spef`` within 0.2% over the 59,185 common nets, but
 the ECO and VT stages changed the database in between, so nets were not compared one by one. Hold and the fast
 corner were not studied. Every slack here rests on the typical-only SRAM models and is an estimate.
+
+Repair margin at global route, measured through detailed routing
+----------------------------------------------------------------
+
+Run ``margin-12a`` took run ``rebuild-12``'s tree-stage database (route-9's flow, commit ``94e0b8b`` with every option off) and ran the global-route stage with ``FLOW_GRT_SETUP_MARGIN=15``, which passes ``-setup_margin 15`` to its setup repair, then detailed routing (twelve threads) and the ECO stage's extraction, each with the committed scripts. It is compared with route-9, whose stages up to global route ``rebuild-12`` repeats figure for figure. Kit wire values in both; mode ``func`` at SS.
+
+=============================================== ====================== ======================
+figure                                          route-9 / rebuild-12   margin-12a (15 ps)
+=============================================== ====================== ======================
+setup repair at global route, final WNS         +1.2 ps                +1.2 ps
+cells resized by that repair (of them VT swaps) 1,077 (1,036)          1,298 (1,224)
+buffers added by that repair                    26                     39
+hold buffers at global route                    137                    137
+setup after global route (flow report)          0.0 ps, TNS 0.0        0.0 ps, TNS 0.0
+setup on the extracted routed layout            -29.5 ps, TNS -496.5   -25.0 ps, TNS -248.4
+detailed routing                                0 violations           0 violations
+=============================================== ====================== ======================
+
+The repair cannot reach its margin: its worst endpoint is the reset-to-output path ``core_rst_n`` to ``vrd_valid``, which stays at +1.2 ps whatever the margin, so every other endpoint within 15 ps is worked on instead, mostly by swaps to SLVT. The loss between the global-route estimate and the extraction falls from 29.5 to 25.0 ps at the worst endpoint (a compare unit's ``out_next_bank`` register, -25.0 ps) and by half in total. The gain is 4.5 ps of the 29.5 for 188 more VT swaps and 13 buffers; the rest of the loss lies beyond what the estimate shows, and the ECO and VT stages took back 31.3 ps after routing in route-9 (-29.5 to +1.8 ps). The margin is therefore measured but not made the default: a default that changes the routed result belongs with a full run that signs it off, and the 15 ps margin is the one that such a run should take. Not run: the ECO and VT stages, the final database and sign-off on ``margin-12a``; hold at FF after routing was not read. Detailed routing took 4,011 s beside other runs (route-9: 2,364 s).

@@ -12,7 +12,7 @@ The routed block of run `route-9` (commit `c4c5ca3`; the cells, coloured by unit
 
     SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-`signoff run --release` on route-9's databases at that commit also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.0 (tag `v1.0`) is commit `0fd4982`, which brings in route-9's records on top of `c4c5ca3` (the README, `runs/`, `doc/` and the project's own pending row change, no flow or RTL file) and where `signoff run --release` on the same databases passes again. The earlier release candidate `bf7e46f` (route-7) was not signed off and no longer carries the tag. Commits after the tag add a tree-stage option that is off by default, with its trials (Status, Open).
+`signoff run --release` on route-9's databases at that commit also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.0 (tag `v1.0`) is commit `0fd4982`, which brings in route-9's records on top of `c4c5ca3` (the README, `runs/`, `doc/` and the project's own pending row change, no flow or RTL file) and where `signoff run --release` on the same databases passes again. The earlier release candidate `bf7e46f` (route-7) was not signed off and no longer carries the tag. Commits after the tag add tree-stage options that are off by default, with their trials, and change no default stage (Status, Open).
 
 Of route-9's own checks, the netlist simulation, the port-register check at SS, TT and FF, the cell check, the scaled IR drop, the pin order and the hand-off views pass. The own clock-tree check fails at every corner on transitions, so `make signoff` exits with status 2 after writing every result; it stands in `signoff/pending` as a row of the project's own (Status, Open).
 
@@ -60,8 +60,8 @@ Closed:
 - `make signoff` runs from a clean checkout through the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views (route-9, 2 h 51 min).
 
 Open:
-- The own clock-tree check fails at every corner on transitions (40 misses at SS, 23 at TT, 17 at FF in route-9): the nets from the eight walk gates, which sit together at the centre of the core with their registers in four groups 40 to 98 um away, to their quarter buffers reach up to 148.7 ps at SS (85 ps), some range-cache gates' like nets 86 to 109 ps, and the fabric clock's request gate branch lies 21.6 ps from its free registers (20 ps). Skew, the core clock's gated branches and the insertion delay pass. Larger gates, copies of each gate by location, late gates lifted a level and a buffer per quarter were tried in full runs; a repeater on each long wire to a quarter buffer was tried to global route (Tree stage, eleventh trials). The row stays in `signoff/pending` with its figures. Sign-off's own clock checks (port skew, clock slew at the registers) pass.
-- The wire parasitics before detailed routing were measured against the extraction on route-6b (Wire parasitics before detailed routing); no margin is set.
+- The own clock-tree check fails at every corner on transitions (40 misses at SS, 23 at TT, 17 at FF in route-9): each walk context's registers lie in four groups, drawn towards the compare units of all eight banks, and its gate at their middle, so the nets from the eight walk gates to their quarter buffers, up to about 100 um long, reach 148.7 ps at SS (85 ps), some range-cache gates' like nets 86 to 109 ps, and the fabric clock's request gate branch lies 21.6 ps from its free registers (20 ps). Skew, the core clock's gated branches and the insertion delay pass. Larger gates, copies of each gate by location, late gates lifted a level and a buffer per quarter were tried in full runs, and a repeater halfway to each far quarter buffer to global route (Tree stage, eleventh trials). The twelfth trials (Tree stage, twelfth trials), all to the tree stage or global route, tried gate copies at each group of registers before the tree (insertion delay too high), copies hung on the free tree (too few nets at the right arrival nearby), a driver beside the gate or the quarter buffer moved there (151.9 and 243.3 ps on the global-route estimate) and chains of buffers every 50 um with the gate clocked earlier through a tap: this one meets the transition target on the estimate (83.8 ps) and brings the fabric clock's branches within 7.6 ps, but 20 of 36 gates found no earlier clock nearby, five branches lie 20.3 to 23.8 ps late, and setup after the global-route repair is -19.2 ps. None went to detailed routing; the options stay off by default and release 1.0 stays the release. The row stays in `signoff/pending` with its figures. Sign-off's own clock checks (port skew, clock slew at the registers) pass.
+- The wire parasitics before detailed routing were measured against the extraction on route-6b (Wire parasitics before detailed routing). A 15 ps setup margin on the global-route repair (run margin-12a, to detailed routing and extraction) cut the loss from the global-route estimate to the extracted layout from 29.5 to 25.0 ps (TNS -496.5 to -248.4 ps) for 188 more VT swaps; it is measured and left off by default until a full run signs it off (Wire parasitics before detailed routing, Repair margin at global route, measured through detailed routing).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
 
 ## Building and testing
