@@ -137,6 +137,7 @@ Stopped at the tree stage or its repair (no global route):
 * tree-12j, tree-12k: tree-12l's chains (50 and 40 um) with each gate's clock pin put on the earlier net itself, without a tap: the free median rose to 387.4 and 420.3 ps before the gate balancing and 344.9 and 359.5 ps after it, since the gates' clock pins and wires loaded the tree's upper nets (the register tree's root among them). tree-12j's repair ended at -15.5 ps.
 * tree-12m: tree-12l at 18 ps a chain buffer: free mean 348.4 ps at the tree stage.
 * tree-12p: tree-12o at 15 ps a stage and 40 um of reach: 18 of 36 gates clocked earlier, free mean 345.7 ps at the tree stage and range-cache branches up to 24 ps after it.
+* tree-12q: tree-12o with a fallback, the earliest net within reach where it is at least 20 ps before the gate's own clock (``FLOW_GATE_CHAIN="45 50 25 25 BUFx12_ASAP7_75t_L 30 1"``): 19 of 36 gates clocked earlier, free mean 347.6 ps and range-cache branches up to 23 ps after it at the tree stage; the upper nets near the range cache were already taken by two taps each.
 * tree-12n: tree-12l with BUFx4 taps: free median 331.3 ps before the gate balancing and free mean 338.0 ps after; 20 of 36 gates found no earlier net, and range-cache branches came 16 to 20 ps late at the tree stage.
 
 Reading of tree-12l, the closest. Chains of BUFx12 from beside the gate, one every 50 um or less to each quarter buffer more than 45 um away (``chain_gate_spokes``, ``FLOW_GATE_CHAIN="45 50 25 25"``, 155 buffers on 36 gates), meet the transition target on the global-route estimate everywhere in the tree: worst 83.8 ps at SS for 85 ps, where route-9's flow has 158.3 ps and 47 transition misses. The chains add two buffers to a far quarter's path, and the gate's clock must come that much earlier: a BUFx12 tap beside an earlier tree net within 25 to 56 um takes it off that net, two taps at most a net. Only 16 of 36 gates found such a net, so the branches of the others came late: five branches lie 20.3 to 23.8 ps after the free registers (range-cache entries 0, 3, 13 and 15 and walk context 3). The taps and the balancing raised the free mean to 346.3 ps at the tree stage, and the insertion delay reads 335.0 ps on the global-route estimate, for which route-9's flow reads 323.2 ps and route-9's final layout 297.4 ps. Setup after the global-route repair is -19.2 ps where route-9's is 0.0 ps. The fabric clock's branches, raised to the latest (``FLOW_AHB_LATEST``) with the whole-buffer balancing, lie within 7.6 ps of each other (route-9's flow: 19.5 ps on the estimate, 21.6 ps on the final layout), with its transition at most 42.2 ps.

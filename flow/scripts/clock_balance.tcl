@@ -1059,7 +1059,9 @@ proc hang_gate_copies {port length radius {advance none}} {
 # so that every far gate can find an early clock while the upper nets take no more than two taps each: with
 # two taps a net and no sharing (trial tree-12l), 16 of 36 gates found none, and their branches came 15 to
 # 24 ps after the free registers at global route.
-proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} {share 0}} {
+# With fallback 1, a gate that finds no net early enough takes the earliest within reach instead, where that
+# is at least 20 ps before its own clock.
+proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} {share 0} {fallback 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set buffer [$db findMaster $master]
@@ -1139,6 +1141,20 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
         }
       }
       set radius [expr {$radius * 1.5}]
+    }
+    # with fallback set, the earliest net within the widest reach, where it is at least 20 ps before the gate
+    if {$choice eq "NULL" && $fallback} {
+      set earliest [expr {$arrival - 20.0}]
+      foreach candidate $candidates {
+        lassign $candidate net early px py
+        set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($micron)}]
+        if {$distance > $radius / 1.5 || $early > $earliest || [dict exists $taps [$net getName]] || \
+            [dict exists $uses [$net getName]] && [dict get $uses [$net getName]] >= 2} {
+          continue
+        }
+        set earliest $early
+        set choice $candidate
+      }
     }
     if {$choice eq "NULL"} {
       puts [format "gate chain %-56s %d quarters, longest %d buffers, clock kept at %.1f ps (none by %.1f ps near)" \
