@@ -351,6 +351,8 @@ The eight banks form one row flush with the north and east edges, 84 um deep. Th
 
 Below the row a band of 157 - 84 = 73 um holds the rest. The job table (R0, pins facing west towards the request pipeline) stands beside the range-match cache and fits the band 15 um clear of the bank row and 16 um clear of the south edge. The four count macros stand as two mirrored pairs flush with the south edge, east of centre, 39.4 um clear of the bank row.
 
+The job table stands at a quarter of the core width, which leaves the range-match cache's cells on both sides of it. Two other positions were placed from the same synthesis and floorplan and measured at placement by the half-perimeter of each clock gate's registers (runs fp-13W and fp-13E). With the job table flush south and 15 um from the west edge, the cache entries' spread fell from 119 to 211 um (median 141.9) to 101.9 to 167.5 um (median 139.7) and setup after placement from -3.2 to -0.1 ps, but the walk contexts' spread rose from 234.5 to 244.9 um to 244.1 to 255.3 um and the compare units' outcome registers' from 101.0 to 162.3 um to 158.0 to 171.1 um. Beside the count macros, 15 um west of them, the entries spread over 123.4 to 187.9 um (median 152.0) and the fabric crossing's capture registers over 141.1 um instead of 79.9. Neither position shortens the walk contexts' gate nets, which set the clock tree's worst transition, since each entry's and each context's registers spread with the data bits that they feed rather than with the cache's outline; the clock gates get an early clock of their own instead (Clock tree). The job table therefore stays where it was.
+
 Macros sit on the manufacturing grid and leave either no gap or at least 15 um to the core edge and to each other. A narrower gap could hold no useful row of cells or pair of straps.
 
 Each bank channel has rows at its north end only. The floorplan has no placement blockage, halo or routing obstruction. The tap stage cuts the rows 0.4 um clear of each macro, which leaves the channels 14.09 to 14.15 um of rows (261 or 262 sites of 0.054 um), and then removes every row narrower than 15 um, which lies only between macros, except its north 5 um. Each bank's address, control and clock pins lie at the north end of its channel, so the bank's clock buffer and the last drivers of its address stand beside the pins, while the compare units stay at the channel mouths. Up to route-7 the stage dropped every piece under 14 um, which took the rows of three channels and left the fourth whole: every connection to those six banks was a wire from the band below, up to 84 um long for the address, control and clock pins, and in route-7 the clock pins of banks 6 and 7 saw 169 and 143 ps of transition at SS. With the channels' rows kept whole (trial tree-10a), the compare units spread up the channels and setup at global route fell to -116.6 ps; with the north 5 um only (trial tree-10c) it was met there.

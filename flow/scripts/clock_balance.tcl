@@ -1060,8 +1060,55 @@ proc hang_gate_copies {port length radius {advance none}} {
 # two taps a net and no sharing (trial tree-12l), 16 of 36 gates found none, and their branches came 15 to
 # 24 ps after the free registers at global route.
 # With fallback 1, a gate that finds no net early enough takes the earliest within reach instead, where that
-# is at least 20 ps before its own clock.
-proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} {share 0} {fallback 0}} {
+# is at least 20 ps before its own clock. With fallback above 1 (um), a gate that finds no net early enough
+# within reach takes the latest net within that distance that comes early enough for the tap chain too: the tap
+# buffer beside that net and a repeater every step um to the gate, each stage taken at per_stage ps. The nets of
+# those chains are candidates for later gates too, up to four chains a net, so that the far gates get a feed of
+# their own off the tree's upper levels: the tree's own early nets, at two taps each, served 16 of 36 gates. With
+# fallback above 1 no tap is taken from the free registers' trunk but one from the port net (trunk_net).
+# free registers and SRAM clock pins below a clock net, through clock buffers but not through clock gates
+proc free_sinks_below {net} {
+  global free_sinks_memo
+  if {[info exists free_sinks_memo([$net getId])]} {
+    return $free_sinks_memo([$net getId])
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[clock_buffer_master $name]} {
+      set driven [[$inst findITerm Y] getNet]
+      if {$driven ne "NULL"} {
+        incr count [free_sinks_below $driven]
+      }
+    } elseif {![string match ICG* $name]} {
+      incr count
+    }
+  }
+  set free_sinks_memo([$net getId]) $count
+  return $count
+}
+
+# No tap is taken from the free registers' trunk, a net with more than 32 free registers below it, whose load
+# would delay them all: with taps there (trial tree-13b) the free median rose from 324.3 to 339.3 ps at the
+# tree stage. The port's own net is the one exception, with one tap: that tap is the root of the gates' own
+# feed, whose tap chains the later gates take, and it adds one buffer input to the port net.
+proc trunk_net {net port uses} {
+  if {[$net getName] eq $port} {
+    return [expr {[dict exists $uses $port] && [dict get $uses $port] >= 1}]
+  }
+  return [expr {[free_sinks_below $net] > 32}]
+}
+
+proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} {share 0} {fallback 0} {tap_stage 0}} {
+  # with tap_stage given, the gates' due arrivals and the tap chains' nets are measured (below)
+  set measured [expr {$fallback > 1 && $tap_stage > 0}]
+  if {$tap_stage <= 0} {
+    set tap_stage $per_stage
+  }
   set block [ord::get_db_block]
   set db [ord::get_db]
   set buffer [$db findMaster $master]
@@ -1073,6 +1120,8 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
   set moved 0
   set uses [dict create]
   set taps [dict create]
+  set feeds [dict create]
+  set jobs {}
   foreach branch [dict keys [branch_arrivals $port]] {
     if {$branch eq "free"} {
       continue
@@ -1092,6 +1141,23 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
       }
     }
     if {![llength $far]} {
+      # with fallback above 1, a gate without far quarters whose clock pin lies over length from its driver
+      # takes an early clock too: in trial tree-13f the fabric crossing's capture gate, 117 um from its leaf
+      # buffer, saw 207.5 ps of transition on its clock pin at the tree stage
+      if {$fallback > 1} {
+        set clk [$inst findITerm CLK]
+        set driver [[$clk getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          lassign [$clk getAvgXY] found cx cy
+          lassign [$driver getAvgXY] found dx dy
+          set distance [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($micron)}]
+          if {$distance > $length} {
+            incr gates
+            lappend jobs [list $branch 0 0]
+            puts [format "gate chain %-56s clock pin %.1f um from its driver" $branch $distance]
+          }
+        }
+      }
       continue
     }
     incr gates
@@ -1104,8 +1170,8 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
       set feed $gclk
       set name [[$iterm getInst] getName]_chain
       for {set index 0} {$index < $stages} {incr index} {
-        set share [expr {double($index) / $stages}]
-        lassign [outside_macros [expr {round($gx + $share * ($x - $gx))}] [expr {round($gy + $share * ($y - $gy))}] \
+        set part [expr {double($index) / $stages}]
+        lassign [outside_macros [expr {round($gx + $part * ($x - $gx))}] [expr {round($gy + $part * ($y - $gy))}] \
           $buffer] px py
         place_clock_buffer $buffer ${name}$index $feed ${name}${index}_net $px $py
         set feed [$block findNet ${name}${index}_net]
@@ -1113,18 +1179,55 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
       }
       $iterm connect $feed
     }
-    # the gate's clock from an earlier net nearby
+    lappend jobs [list $branch $longest [llength $far]]
+  }
+  # With tap_stage given (and fallback above 1) a gate's clock is due where its registers' mean, measured below
+  # the chains just built, meets the free registers' median, and the tap chains' nets are measured as they are
+  # built. With the estimates alone (trial tree-13e: 25 ps a stage, where the tap chains took 31 to 47 ps)
+  # branches lay 8 ps before to 22 ps after the free mean at the tree stage, and 16.5 ps at most on the
+  # global-route estimate; measured (trials tree-13f and tree-13g, 36 ps a tap stage) they lay within -5 to
+  # +12 ps at the tree stage, but setup after the tree-stage repair fell to -16.1 and -27.4 ps (tree-13e:
+  # -2.9 ps), so the measurement is not the default.
+  set due_of [dict create]
+  if {$measured} {
+    estimate_parasitics -placement
+    set arrivals [branch_arrivals $port]
+    set free_median [median_of [dict get $arrivals free]]
+    foreach job $jobs {
+      set branch [lindex $job 0]
+      set below [expr {[mean_of [dict get $arrivals $branch]] - [get_property [get_pins $branch/CLK] arrival_max_rise]}]
+      dict set due_of $branch [expr {$free_median - $below}]
+    }
+  }
+  # the gates' clocks from earlier nets, and with fallback above 1 a second pass for the gates that found none
+  # in the first, once the tap chains of the others are there to take them
+  set kept {}
+  foreach pass {1 2} {
+   if {$pass == 2} {
+     if {$fallback <= 1} {
+       break
+     }
+     set jobs $kept
+     set kept {}
+   }
+   foreach job $jobs {
+    lassign $job branch longest quarters
+    set inst [$block findInst $branch]
     set clk [$inst findITerm CLK]
     lassign [$clk getAvgXY] found cx cy
     set arrival [get_property [get_pins $branch/CLK] arrival_max_rise]
+    set due [expr {[dict exists $due_of $branch] ? [dict get $due_of $branch] : $arrival - $per_stage * $longest}]
     # one stage more for the tap buffer that takes the clock off that net
-    set limit [expr {$arrival - $per_stage * ($longest + 1)}]
+    set limit [expr {$due - $tap_stage}]
     set choice NULL
     set radius $reach
     for {set try 0} {$try < 3 && $choice eq "NULL"} {incr try} {
       set best -inf
       foreach candidate $candidates {
         lassign $candidate net early px py
+        if {$fallback > 1 && [trunk_net $net $port $uses]} {
+          continue
+        }
         set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($micron)}]
         if {$distance > $radius || $early > $limit || [dict exists $uses [$net getName]] && \
             [dict get $uses [$net getName]] >= 2 && ![dict exists $taps [$net getName]]} {
@@ -1143,7 +1246,7 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
       set radius [expr {$radius * 1.5}]
     }
     # with fallback set, the earliest net within the widest reach, where it is at least 20 ps before the gate
-    if {$choice eq "NULL" && $fallback} {
+    if {$choice eq "NULL" && $fallback == 1} {
       set earliest [expr {$arrival - 20.0}]
       foreach candidate $candidates {
         lassign $candidate net early px py
@@ -1156,9 +1259,52 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
         set choice $candidate
       }
     }
+    # with fallback above 1, a net up to that many um away, reached through a chain of tap buffers every step
+    # (each stage taken at per_stage), where the tree holds no early enough net within the reach: the south-west
+    # range-cache gates of trial tree-12l found none within 56 um
+    set tap_stages 1
+    set from_feed 0
+    if {$choice eq "NULL" && $fallback > 1} {
+      # the tree's buffer inputs with fewer than two taps, and the nets of the tap chains already built, each of
+      # which feeds at most four chains
+      set pool {}
+      foreach candidate $candidates {
+        lassign $candidate net
+        if {[trunk_net $net $port $uses]} {
+          continue
+        }
+        if {![dict exists $taps [$net getName]] && (![dict exists $uses [$net getName]] || [dict get $uses [$net getName]] < 2)} {
+          lappend pool [list 0 {*}$candidate]
+        }
+      }
+      dict for {name node} $feeds {
+        lassign $node early px py load
+        if {$load < 4} {
+          lappend pool [list 1 [$block findNet $name] $early $px $py]
+        }
+      }
+      set best -inf
+      foreach entry $pool {
+        lassign $entry kind net early px py
+        set distance [expr {(abs($px - $cx) + abs($py - $cy)) / double($micron)}]
+        set stages [expr {max(1, int(ceil($distance / $step)))}]
+        if {$distance > $fallback || $early > $due - $tap_stage * $stages} {
+          continue
+        }
+        # the latest net that still comes early enough, so that the gate balancing adds least
+        set score [expr {$early + $tap_stage * $stages}]
+        if {$score > $best} {
+          set best $score
+          set choice [list $net $early $px $py]
+          set tap_stages $stages
+          set from_feed $kind
+        }
+      }
+    }
     if {$choice eq "NULL"} {
-      puts [format "gate chain %-56s %d quarters, longest %d buffers, clock kept at %.1f ps (none by %.1f ps near)" \
-        $branch [llength $far] $longest $arrival $limit]
+      puts [format "gate chain %-56s %d quarters, longest %d buffers, clock kept at %.1f ps (none by %.1f ps near, pass %d)" \
+        $branch $quarters $longest $arrival $limit $pass]
+      lappend kept $job
       continue
     }
     # A tap buffer beside the chosen net's buffer input drives the gate's clock pin, so that the upper net
@@ -1171,10 +1317,42 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
       dict incr taps [$net getName]
       incr moved
     } else {
-      dict incr uses [$net getName]
+      if {$from_feed} {
+        dict set feeds [$net getName] [lreplace [dict get $feeds [$net getName]] 3 3 \
+          [expr {[lindex [dict get $feeds [$net getName]] 3] + 1}]]
+      } else {
+        dict incr uses [$net getName]
+      }
       set tap ${branch}_tap
       place_clock_buffer [expr {$tap_master eq "" ? $buffer : [$db findMaster $tap_master]}] $tap $net ${tap}_net $px $py
-      $clk connect [$block findNet ${tap}_net]
+      set feed [$block findNet ${tap}_net]
+      if {$fallback > 1} {
+        dict set feeds ${tap}_net [list [expr {$early + $per_stage}] $px $py 1]
+      }
+      # repeaters from the tap towards the gate, one every step
+      for {set index 1} {$index < $tap_stages} {incr index} {
+        set part [expr {double($index) / $tap_stages}]
+        lassign [outside_macros [expr {round($px + $part * ($cx - $px))}] [expr {round($py + $part * ($cy - $py))}] \
+          $buffer] qx qy
+        place_clock_buffer $buffer ${tap}$index $feed ${tap}${index}_net $qx $qy
+        set feed [$block findNet ${tap}${index}_net]
+        dict set feeds ${tap}${index}_net [list [expr {$early + $per_stage * ($index + 1)}] $qx $qy 1]
+        incr added
+      }
+      $clk connect $feed
+      if {$measured} {
+        # the tap chains' nets at their measured arrival, the latest of their loads
+        estimate_parasitics -placement
+        dict for {name node} $feeds {
+          set latest -inf
+          foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isOutputSignal]} {
+              set latest [expr {max($latest, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise])}]
+            }
+          }
+          dict set feeds $name [lreplace $node 0 0 $latest]
+        }
+      }
       if {$share > 0} {
         # the tap's output as a candidate for later gates, at the tap's input arrival
         lappend candidates [list [$block findNet ${tap}_net] $early $px $py]
@@ -1183,8 +1361,12 @@ proc chain_gate_spokes {port master length step reach per_stage {tap_master ""} 
       incr added
       incr moved
     }
-    puts [format "gate chain %-56s %d quarters, longest %d buffers, clock from %s at %.1f ps (was %.1f), %.1f um away" \
-      $branch [llength $far] $longest [$net getName] $early $arrival [expr {(abs($px - $cx) + abs($py - $cy)) / double($micron)}]]
+    puts [format "gate chain %-56s %d quarters, longest %d buffers, clock from %s at %.1f ps (was %.1f), %.1f um away, %d tap stages" \
+      $branch $quarters $longest [$net getName] $early $arrival [expr {(abs($px - $cx) + abs($py - $cy)) / double($micron)}] $tap_stages]
+    if {$from_feed} {
+      puts "  (from the tap chain net [$net getName])"
+    }
+   }
   }
   puts "gate chains: $gates gates, $added buffers, $moved gates clocked earlier"
 }

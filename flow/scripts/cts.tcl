@@ -75,13 +75,17 @@ if {$gate_hang ne "none"} {
   hang_gate_copies core_clk {*}$gate_hang
 }
 # far quarters of a gate on chains of buffers, with the gate clocked earlier, where FLOW_GATE_CHAIN gives the
-# distance from the gate, the longest wire, the reach for the earlier clock (um) and the delay taken for
-# each buffer (ps); "none" leaves them on their gate
-set gate_chain [expr {[info exists ::env(FLOW_GATE_CHAIN)] ? $::env(FLOW_GATE_CHAIN) : "none"}]
+# distance from the gate, the longest wire, the reach for the earlier clock (um), the delay taken for
+# each buffer (ps), the tap's master, the reach of a shared tap, the fallback and the delay taken for a tap
+# stage (chain_gate_spokes); "none" leaves them on their gate. The default gives every far gate, and a gate
+# whose clock pin lies over 45 um from its driver, an early clock through a tap on the gates' part of the tree
+# or the port net, or through the tap chains built for the gates before it, up to 150 um away (trial tree-13h).
+set gate_chain [expr {[info exists ::env(FLOW_GATE_CHAIN)] ? $::env(FLOW_GATE_CHAIN) : "45 50 25 25 {} 0 150"}]
 if {$gate_chain ne "none"} {
   chain_gate_spokes core_clk BUFx12_ASAP7_75t_L {*}$gate_chain
 }
-set gate_fill [expr {[info exists ::env(FLOW_GATE_FILL)] ? $::env(FLOW_GATE_FILL) : "round"}]
+# whole delay buffers only (floor), so that no branch is raised past the free registers' median
+set gate_fill [expr {[info exists ::env(FLOW_GATE_FILL)] ? $::env(FLOW_GATE_FILL) : "floor"}]
 balance_gates core_clk BUFx2_ASAP7_75t_L 3 $gate_fill
 balance_gates ahb_hclk BUFx2_ASAP7_75t_L 3 $gate_fill
 
@@ -91,9 +95,9 @@ balance_gates ahb_hclk BUFx2_ASAP7_75t_L 3 $gate_fill
 balance_leaves core_clk BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # The fabric clock's request gate drives its 48 registers through leaf buffers 16 ps after its free
 # registers at the tree stage (route-9: 21.6 ps once routed, for 20 ps), which the gate balancing cannot
-# take back, so with FLOW_AHB_LATEST set the free registers are raised to the latest branch instead. The
-# fabric clock has no insertion-delay target, and its ports' budgets follow its mean latency.
-set ahb_target [expr {[info exists ::env(FLOW_AHB_LATEST)] && $::env(FLOW_AHB_LATEST) ? "latest" : "median"}]
+# take back, so the free registers are raised to the latest branch instead (FLOW_AHB_LATEST=0 keeps the
+# median). The fabric clock has no insertion-delay target, and its ports' budgets follow its mean latency.
+set ahb_target [expr {![info exists ::env(FLOW_AHB_LATEST)] || $::env(FLOW_AHB_LATEST) ? "latest" : "median"}]
 balance_leaves ahb_hclk BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L 6.0 3 $ahb_target
 
 # SRAMs at the same target

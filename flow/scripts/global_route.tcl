@@ -87,8 +87,11 @@ estimate_parasitics -global_routing
 # The last-gasp phase of setup repair ran 500 to 800 iterations in route-2 and the third pass with the
 # worst slack unchanged, lowering only the total; it is skipped, and what remains is left to an ECO stage.
 # FLOW_GRT_SETUP_MARGIN (ps) has the setup repair aim that far above zero, for the slack that detailed
-# routing takes (route-9: 0.0 ps here, -29.5 ps after detailed routing)
-set setup_margin [expr {[info exists ::env(FLOW_GRT_SETUP_MARGIN)] ? $::env(FLOW_GRT_SETUP_MARGIN) : 0}]
+# routing takes (route-9: 0.0 ps here, -29.5 ps after detailed routing and extraction). The default, 15 ps,
+# is about half that loss: in run margin-12a it cut the loss to 25.0 ps and halved the TNS after extraction
+# for 188 more VT swaps, and the repair could not reach it anyway, since its worst endpoint, the reset-to-output
+# path to vrd_valid, held +1.2 ps; the ECO stage takes the rest on the extracted wires.
+set setup_margin [expr {[info exists ::env(FLOW_GRT_SETUP_MARGIN)] ? $::env(FLOW_GRT_SETUP_MARGIN) : 15}]
 puts "setup margin $setup_margin ps"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
