@@ -145,3 +145,44 @@ Reading of tree-12l, the closest. Chains of BUFx12 from beside the gate, one eve
 Run ``tree-12o`` repeated tree-12l with a tap shared by gates within 30 um of it (``FLOW_GATE_CHAIN="45 50 25 25 BUFx12_ASAP7_75t_L 30"``). Its tree stage gave tree-12l's figures exactly (16 of 36 gates clocked earlier, free mean 346.3 ps): none of the 20 other gates lay within 30 um of a tap on a net early enough for it, and it was stopped in the repair. What is left is the early clock for those 20 gates, mostly the range-cache entries at the south-west corner, where no tree net within 56 um arrives 75 ps (three stages of 25 ps) before the gate's own clock; a smaller allowance a stage (18 ps, tree-12m) found 18.
 
 None of these meets every target of the Clock tree section on the estimate, so none went to detailed routing and no release run was made: the tree-stage options all stay off by default, and release 1.0 stays the release. Stage times under four-run load: tree 490 to 712 s, tree repair 713 to 845 s, global route 1,347 to 1,591 s.
+
+Correction to tree-12o's reading. In ``chain_gate_spokes`` as committed at ``94e0b8b``, the loop that builds a gate's chains to its far quarters reused the name of the ``share`` argument for the share of the way along each chain, so the reach of a shared tap was a fraction of a micron by the time the gate's clock was chosen. Tree-12o and tree-12q therefore did not try shared taps; their figures stand as runs of tree-12l with that bookkeeping. The loop's variable is renamed since ``eda3533``.
+
+Tree stage, thirteenth trials
+-----------------------------
+
+Floorplan, judged at placement. Two positions of the job table were placed from the same synthesis and floorplan database as the cached build of the default flow (flow scripts of ``6f9374f``), with only the job table's position in ``flow/scripts/macros.tcl`` changed, four threads each, to the flat database. The spread is the half-perimeter of each clock gate's registers on the flat database, read with a script kept outside the repository; setup is the flow's own after detailed placement at SS.
+
+================================================ ============= ============= ============= =========== ==========
+run                                              cache entries walk contexts compare units fabric      setup at
+                                                 (um, worst /  (um, worst /  (um, worst /  crossing    placement
+                                                 median)       median)       median)       (um)        (ps, TNS)
+================================================ ============= ============= ============= =========== ==========
+default: job table at a quarter of the width     211.4 / 141.9 244.9 / 242.1 162.3 / 135.3 79.9        -3.2, -9.8
+fp-13W: flush south, 15 um from the west edge    167.5 / 139.7 255.3 / 250.1 171.1 / 160.5 99.5        -0.1, -0.1
+fp-13E: flush south, 15 um west of the counters  187.9 / 152.0 243.0 / 236.6 149.6 / 146.4 141.1       -2.6, -23.7
+================================================ ============= ============= ============= =========== ==========
+
+Neither position shortens the walk contexts' spread, which sets the tree's worst transitions: each entry's and each context's registers spread with the data bits they feed, not with the cache's outline. fp-13W was taken on to the tree stage as tree-13d (below), where fewer gates found an early clock than on the default placement. The job table stays where it is, and the reason is written into the specification's Macro placement section.
+
+The gates' clock feed. Every trial below ran the tree stage, its repair and global routing from the flat database of the same cached build (route-9's placement; tree-13d from fp-13W's), with ``FLOW_AHB_LATEST=1``, ``FLOW_GATE_FILL=floor`` and ``FLOW_GRT_SETUP_MARGIN=15``, and tree-12l's chains (``FLOW_GATE_CHAIN="45 50 25 25 ..."``) with the new fallback (the seventh field, 150 um): a gate that finds no early enough net within 56 um takes one up to 150 um away through a chain of tap buffers, one every 50 um. The scripts were the working tree at ``6f9374f`` with ``chain_gate_spokes`` as it stood at each trial; tree-13h's are those of ``eda3533``, where the tree stage's database of the release run is byte for byte tree-13h's. Tree-stage figures are the stage's own report on the placement estimate at SS; the clock-tree columns are the project's check at SS on the global-route estimate. Four threads each, two to four runs at a time.
+
+=========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
+trial                                                       tree stage (ps) hold  global route (ps) hold worst      worst  fabric inser- misses
+                                                            WNS, TNS        bufs  WNS, TNS          bufs transition branch branch tion   at SS
+=========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
+rebuild-12: route-9's flow, options off (for reference)     -5.8, -22.7     1,230 0.0, 0.0          137  158.3      21.7   19.5   323.2  48
+tree-13e: feed from tap chains, one tap on the port net     -2.9, -9.3      1,057 -5.4, -13.5       172  112.0      16.5   8.0    324.0  2
+tree-13f: tree-13e with measured arrivals, 36 ps a stage    -16.1, -78.5    1,120 -12.2, -69.7      246  138.1      30.8   7.6    323.6  10
+tree-13h: tree-13e with the crossing's capture gate fed     -3.3, -9.9      1,144 -10.5, -36.4      142  84.2       18.4   7.7    328.3  1
+=========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
+
+Stopped at the tree stage or its repair:
+
+* tree-13a: the fallback alone, each tap chain starting at a tree net with fewer than two taps: the tree's early nets near the far gates were already taken, and 16 of 36 gates were clocked earlier, as in tree-12l.
+* tree-13b: the nets of the tap chains taken as candidates for later gates, up to four chains a net, so that the chains grow into a feed: 36 of 36 gates clocked earlier, but taps on the free registers' trunk (the port net, the register tree's delay and root nets) raised the free median from 324.3 to 339.3 ps and the free mean to 345.7 ps after balancing; the tree-stage repair ended at -13.3 ps (TNS -158.1 ps) on the enable of walk context 6's gate, clocked about 50 ps earlier than before.
+* tree-13c: tree-13b with no tap on any net with more than 32 free registers below it: free median 324.3 ps, but only 18 gates found a net early enough, since the walk gates need one before about 91 ps and the gates' part of the tree offers one such net.
+* tree-13d: tree-13c on fp-13W's placement: 14 of 34 gates.
+* tree-13g: tree-13f with the crossing's capture gate fed: tree-stage repair -27.4 ps (TNS -227.7 ps).
+
+Reading. In tree-13e the trunk is closed to taps except for one on the port net, whose tap becomes the root of the gates' own feed: walk contexts 4 and 6 tap the gates' part of the tree, walk context 5's tap off the port net feeds the taps of walk contexts 2 and 7, walk context 2's tap net feeds those of contexts 0, 1 and 3, and their nets in turn feed the range-cache entries and the compare units (37 gates and 181 buffers in tree-13h). The free median rises by 2.5 ps (326.8 ps), every far gate is clocked early enough and the gate balancing raises it by whole buffers. On the global-route estimate the chains keep every transition of the tree within 85 ps except one, the fabric crossing's capture gate, whose clock pin stood 105 um from its leaf buffer (112.0 ps); tree-13h gives that gate a tap too (a gate whose clock pin lies over 45 um from its driver), after which the worst transition is 84.2 ps at a range-cache entry's chain. The gated branches lie within 18.4 ps (fabric clock 7.7 ps) and the skew is 72.1 ps. The insertion delay reads 328.3 ps on the estimate, where route-9's flow reads 323.2 ps and route-9's final layout 297.4 ps; it is the one miss on the estimate and is measured on the final layout. Measuring the tap chains' arrivals as they are built (tree-13f, tree-13g) brought the branches closer at the tree stage but cost setup there (-16.1 and -27.4 ps), and on the global-route estimate whole-buffer balancing left branches up to 30.8 ps early: the measurement stays an option, off by default. Setup after the global-route repair is -10.5 ps in tree-13h (route-9's flow 0.0 ps, tree-12l -19.2 ps), left to the ECO stage on the extracted wires. Tree-13h's settings became the defaults at ``eda3533`` and went to detailed routing in the release run.
