@@ -321,10 +321,11 @@ The tree stage builds the tree in these steps (``flow/scripts/cts.tcl``):
 1. OpenROAD's tree builder builds the tree of each clock from its port, to the registers and to the clock gates' clock pins, with the SRAM clock pins left off.
 2. Below each clock gate, the builder's buffers are replaced by one level of BUFx12 leaf buffers, each beside at most 16 of the gate's registers within 45 um of half-perimeter, and the gate becomes an ICGx8DC.
 3. A gate whose leaf buffers spread over more than 80 um of half-perimeter drives them through at most four BUFx12 of its own, each at the middle of a quarter of them.
-4. Gated branches that come early are raised to the free registers' median by buffers at the gate's clock pin, and early leaves by buffers ahead of their driver. Where that driver also feeds other buffers, the leaf's registers move behind a buffer of their own instead, so that no other leaf is delayed with them.
-5. Each SRAM clock pin gets its own buffer, hung on the free tree where its estimate comes nearest the median, with a repeater every 50 um over a longer wire.
+4. Each quarter buffer more than 45 um from its gate is reached through a chain of BUFx12, one beside the gate and one every 50 um or less on the way, so that no wire of a gated branch is longer than 50 um. The chain delays the gate's registers, so the gate's clock must come earlier by that much, 25 ps a buffer by the estimate. The gate's clock pin is moved to a BUFx12 tap beside an earlier net within 25 to 56 um, or, where none is early enough, to a tap chain (a BUFx12 beside an earlier net and one every 50 um to the gate) from up to 150 um away. No tap is taken from the free registers' trunk, a net with more than 32 free registers below it, whose load would delay all of them, except one on the port net; a tree net takes at most two taps, and each net of a tap chain feeds at most four later chains, so that the taps grow into a feed of the gates' own from the gates' part of the tree and the port net. A gate without far quarters whose clock pin lies more than 45 um from its driver (the fabric crossing's capture gate) gets such a tap too.
+5. Gated branches that come early are raised to the free registers' median by whole BUFx2 delay buffers at the gate's clock pin, never past it, and early leaves by buffers ahead of their driver. Where that driver also feeds other buffers, the leaf's registers move behind a buffer of their own instead, so that no other leaf is delayed with them. The fabric clock's free registers are raised to its latest branch, since its request gate's branch came 16 ps after them at the tree stage and a gate can only be delayed.
+6. Each SRAM clock pin gets its own buffer, hung on the free tree where its estimate comes nearest the median, with a repeater every 50 um over a longer wire.
 
-The arrivals are taken on the placement estimate at SS. The balance then holds on the extracted layout only as far as that estimate follows the routed wires, which is why every gate net and feed is kept short.
+The arrivals are taken on the placement estimate at SS. With steps 4 and 5 the tree meets every target on the global-route estimate except the insertion delay, 328.3 ps on that estimate where route-9's flow reads 323.2 ps and its final layout 297.4 ps (trial tree-13h; Clock tree, hold buffers and port timing, in the run records). The balance then holds on the extracted layout only as far as that estimate follows the routed wires, which is why every gate net and feed is kept short.
 
 Floorplan
 =========
