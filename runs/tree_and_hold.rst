@@ -174,7 +174,7 @@ trial                                                       tree stage (ps) hold
 rebuild-12: route-9's flow, options off (for reference)     -5.8, -22.7     1,230 0.0, 0.0          137  158.3      21.7   19.5   323.2  48
 tree-13e: feed from tap chains, one tap on the port net     -2.9, -9.3      1,057 -5.4, -13.5       172  112.0      16.5   8.0    324.0  2
 tree-13f: tree-13e with measured arrivals, 36 ps a stage    -16.1, -78.5    1,120 -12.2, -69.7      246  138.1      30.8   7.6    323.6  10
-tree-13h: tree-13e with the crossing's capture gate fed     -3.3, -9.9      1,144 -10.5, -36.4      142  84.2       18.4   7.7    328.3  1
+tree-13h: tree-13e with the crossing's capture gate fed     -3.3, -9.9      1,144 -19.3, -133.2     142  84.2       18.4   7.7    328.3  1
 =========================================================== =============== ===== ================= ==== ========== ====== ====== ====== ======
 
 Stopped at the tree stage or its repair:
@@ -185,4 +185,4 @@ Stopped at the tree stage or its repair:
 * tree-13d: tree-13c on fp-13W's placement: 14 of 34 gates.
 * tree-13g: tree-13f with the crossing's capture gate fed: tree-stage repair -27.4 ps (TNS -227.7 ps).
 
-Reading. In tree-13e the trunk is closed to taps except for one on the port net, whose tap becomes the root of the gates' own feed: walk contexts 4 and 6 tap the gates' part of the tree, walk context 5's tap off the port net feeds the taps of walk contexts 2 and 7, walk context 2's tap net feeds those of contexts 0, 1 and 3, and their nets in turn feed the range-cache entries and the compare units (37 gates and 181 buffers in tree-13h). The free median rises by 2.5 ps (326.8 ps), every far gate is clocked early enough and the gate balancing raises it by whole buffers. On the global-route estimate the chains keep every transition of the tree within 85 ps except one, the fabric crossing's capture gate, whose clock pin stood 105 um from its leaf buffer (112.0 ps); tree-13h gives that gate a tap too (a gate whose clock pin lies over 45 um from its driver), after which the worst transition is 84.2 ps at a range-cache entry's chain. The gated branches lie within 18.4 ps (fabric clock 7.7 ps) and the skew is 72.1 ps. The insertion delay reads 328.3 ps on the estimate, where route-9's flow reads 323.2 ps and route-9's final layout 297.4 ps; it is the one miss on the estimate and is measured on the final layout. Measuring the tap chains' arrivals as they are built (tree-13f, tree-13g) brought the branches closer at the tree stage but cost setup there (-16.1 and -27.4 ps), and on the global-route estimate whole-buffer balancing left branches up to 30.8 ps early: the measurement stays an option, off by default. Setup after the global-route repair is -10.5 ps in tree-13h (route-9's flow 0.0 ps, tree-12l -19.2 ps), left to the ECO stage on the extracted wires. Tree-13h's settings became the defaults at ``eda3533`` and went to detailed routing in the release run.
+Reading. In tree-13e the trunk is closed to taps except for one on the port net, whose tap becomes the root of the gates' own feed: walk contexts 4 and 6 tap the gates' part of the tree, walk context 5's tap off the port net feeds the taps of walk contexts 2 and 7, walk context 2's tap net feeds those of contexts 0, 1 and 3, and their nets in turn feed the range-cache entries and the compare units (37 gates and 181 buffers in tree-13h). The free median rises by 2.5 ps (326.8 ps), every far gate is clocked early enough and the gate balancing raises it by whole buffers. On the global-route estimate the chains keep every transition of the tree within 85 ps except one, the fabric crossing's capture gate, whose clock pin stood 105 um from its leaf buffer (112.0 ps); tree-13h gives that gate a tap too (a gate whose clock pin lies over 45 um from its driver), after which the worst transition is 84.2 ps at a range-cache entry's chain. The gated branches lie within 18.4 ps (fabric clock 7.7 ps) and the skew is 72.1 ps. The insertion delay reads 328.3 ps on the estimate, where route-9's flow reads 323.2 ps and route-9's final layout 297.4 ps; it is the one miss on the estimate and is measured on the final layout. Measuring the tap chains' arrivals as they are built (tree-13f, tree-13g) brought the branches closer at the tree stage but cost setup there (-16.1 and -27.4 ps), and on the global-route estimate whole-buffer balancing left branches up to 30.8 ps early: the measurement stays an option, off by default. Setup after the global-route stage is -19.3 ps in tree-13h (route-9's flow 0.0 ps, tree-12l -19.2 ps; its setup repair ended at -10.5 ps, and the hold repair's 142 buffers and the legalisation took the rest), left to the ECO stage on the extracted wires. The worst path runs from bank 0's compare unit's owner register on the free tree (clock at 333.3 ps) to its outcome register (306.0 ps), whose gate takes its clock through four taps from the port net. Tree-13h's settings became the defaults at ``eda3533`` and went to detailed routing in the release run.

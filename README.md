@@ -8,11 +8,11 @@ The routed block of run `route-9` (commit `c4c5ca3`; the cells, coloured by unit
 
 ## Targets and measured results
 
-**`signoff run` passes (SIGNOFF PASS); one of the block's own checks, the clock tree, is open, so `make signoff` exits with status 2** (Status, Open). Run `route-9` is `make signoff` in a fresh clone of commit `c4c5ca3` with an empty HOME, uninterrupted from synthesis to the hand-off views in 2 h 51 min (Clean-checkout runs, in `runs/`). Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable:
+**The block is not signed off. Release 1.0 passes `signoff run` (SIGNOFF PASS), but one of the block's own checks, the clock tree, fails there, so its `make signoff` exits with status 2; the tree stage that should close that check (commit `eda3533`) has not yet finished a whole run** (Status, Open). The figures below are release 1.0's, from run `route-9`. Run `route-9` is `make signoff` in a fresh clone of commit `c4c5ca3` with an empty HOME, uninterrupted from synthesis to the hand-off views in 2 h 51 min (Clean-checkout runs, in `runs/`). Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable:
 
     SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-`signoff run --release` on route-9's databases at that commit also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.0 (tag `v1.0`) is commit `0fd4982`, which brings in route-9's records on top of `c4c5ca3` (the README, `runs/`, `doc/` and the project's own pending row change, no flow or RTL file) and where `signoff run --release` on the same databases passes again. The earlier release candidate `bf7e46f` (route-7) was not signed off and no longer carries the tag. Commits after the tag add tree-stage options that are off by default, with their trials, and change no default stage (Status, Open).
+`signoff run --release` on route-9's databases at that commit also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.0 (tag `v1.0`) is commit `0fd4982`, which brings in route-9's records on top of `c4c5ca3` (the README, `runs/`, `doc/` and the project's own pending row change, no flow or RTL file) and where `signoff run --release` on the same databases passes again. The earlier release candidate `bf7e46f` (route-7) was not signed off and no longer carries the tag. Release 1.0 is rebuilt from its own commit `0fd4982`. Commits after the tag first added tree-stage options, off by default, with their trials; from `eda3533` on the tree stage's defaults differ from release 1.0's (every far clock gate gets an early clock of its own, gated branches are balanced by whole buffers, the fabric clock is raised to its latest branch, and the global-route repair keeps a 15 ps setup margin), and no whole run of those defaults has finished yet (run `route-10`, Status, Open).
 
 Of route-9's own checks, the netlist simulation, the port-register check at SS, TT and FF, the cell check, the scaled IR drop, the pin order and the hand-off views pass. The own clock-tree check fails at every corner on transitions, so `make signoff` exits with status 2 after writing every result; it stands in `signoff/pending` as a row of the project's own (Status, Open).
 
@@ -60,8 +60,9 @@ Closed:
 - `make signoff` runs from a clean checkout through the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views (route-9, 2 h 51 min).
 
 Open:
-- The own clock-tree check fails at every corner on transitions (40 misses at SS, 23 at TT, 17 at FF in route-9): each walk context's registers lie in four groups, drawn towards the compare units of all eight banks, and its gate at their middle, so the nets from the eight walk gates to their quarter buffers, up to about 100 um long, reach 148.7 ps at SS (85 ps), some range-cache gates' like nets 86 to 109 ps, and the fabric clock's request gate branch lies 21.6 ps from its free registers (20 ps). Skew, the core clock's gated branches and the insertion delay pass. Larger gates, copies of each gate by location, late gates lifted a level and a buffer per quarter were tried in full runs, and a repeater halfway to each far quarter buffer to global route (Tree stage, eleventh trials). The twelfth trials (Tree stage, twelfth trials), all to the tree stage or global route, tried gate copies at each group of registers before the tree (insertion delay too high), copies hung on the free tree (too few nets at the right arrival nearby), a driver beside the gate or the quarter buffer moved there (151.9 and 243.3 ps on the global-route estimate) and chains of buffers every 50 um with the gate clocked earlier through a tap: this one meets the transition target on the estimate (83.8 ps) and brings the fabric clock's branches within 7.6 ps, but 20 of 36 gates found no earlier clock nearby, five branches lie 20.3 to 23.8 ps late, and setup after the global-route repair is -19.2 ps. None went to detailed routing; the options stay off by default and release 1.0 stays the release. The row stays in `signoff/pending` with its figures. Sign-off's own clock checks (port skew, clock slew at the registers) pass.
-- The wire parasitics before detailed routing were measured against the extraction on route-6b (Wire parasitics before detailed routing). A 15 ps setup margin on the global-route repair (run margin-12a, to detailed routing and extraction) cut the loss from the global-route estimate to the extracted layout from 29.5 to 25.0 ps (TNS -496.5 to -248.4 ps) for 188 more VT swaps; it is measured and left off by default until a full run signs it off (Wire parasitics before detailed routing, Repair margin at global route, measured through detailed routing).
+- The block is not signed off. Run `route-10`, `make signoff` of `eda3533` in a fresh clone with an empty HOME, was in the ECO stage's detailed routing when these records were written; it had reached +1.2 ps of setup at SS after the ECO repair on the extracted wires (-60.9 ps after detailed routing, -19.3 ps after global route), and its tree met every target of the specification's Clock tree section on the global-route estimate but the insertion delay, which is measured on the final layout (328.3 ps on the estimate; route-9's flow reads 323.2 ps there and 297.4 ps on its final layout). Nothing of it is signed off: its final database, its whole `signoff run` and its own checks do not exist yet (Clean-checkout runs, Run route-10). The job table's position was judged at placement and kept (Tree stage, thirteenth trials; the specification's Macro placement). The ECO stage still routes every signal net again, since rerouting only the changed nets stopped on DRT-1231 in route-4.
+- The own clock-tree check fails at every corner on transitions in release 1.0 (40 misses at SS, 23 at TT, 17 at FF in route-9): each walk context's registers lie in four groups, drawn towards the compare units of all eight banks, and its gate at their middle, so the nets from the eight walk gates to their quarter buffers, up to about 100 um long, reach 148.7 ps at SS (85 ps), some range-cache gates' like nets 86 to 109 ps, and the fabric clock's request gate branch lies 21.6 ps from its free registers (20 ps). Skew, the core clock's gated branches and the insertion delay pass. Larger gates, copies of each gate by location, late gates lifted a level and a buffer per quarter were tried in full runs, and a repeater halfway to each far quarter buffer to global route (Tree stage, eleventh trials). The twelfth trials (Tree stage, twelfth trials), all to the tree stage or global route, tried gate copies at each group of registers before the tree (insertion delay too high), copies hung on the free tree (too few nets at the right arrival nearby), a driver beside the gate or the quarter buffer moved there (151.9 and 243.3 ps on the global-route estimate) and chains of buffers every 50 um with the gate clocked earlier through a tap: this one meets the transition target on the estimate (83.8 ps) and brings the fabric clock's branches within 7.6 ps, but 20 of 36 gates found no earlier clock nearby, five branches lie 20.3 to 23.8 ps late, and setup after the global-route repair is -19.2 ps. None went to detailed routing. The thirteenth trials (Tree stage, thirteenth trials) give the far gates an early clock of their own: taps off the gates' part of the tree and one off the port net, grown into a feed of tap chains for the later gates, with no tap on the free registers' trunk; on route-9's placement this leaves one miss on the global-route estimate (the insertion delay, 328.3 ps on the estimate) and a worst transition of 84.2 ps, and became the default at `eda3533`. Release 1.0 stays the release; the row stays in `signoff/pending` with release 1.0's figures until a whole run of the new tree signs it off. Sign-off's own clock checks (port skew, clock slew at the registers) pass.
+- The wire parasitics before detailed routing were measured against the extraction on route-6b (Wire parasitics before detailed routing). A 15 ps setup margin on the global-route repair (run margin-12a, to detailed routing and extraction) cut the loss from the global-route estimate to the extracted layout from 29.5 to 25.0 ps (TNS -496.5 to -248.4 ps) for 188 more VT swaps; it is the default from `eda3533` on, and route-10 lost 41.6 ps from the global-route estimate to the extracted layout with it (Wire parasitics before detailed routing, Repair margin at global route, measured through detailed routing; Clean-checkout runs, Run route-10).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
 
 ## Building and testing
