@@ -60,7 +60,7 @@ Closed:
 - `make signoff` runs from a clean checkout through the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views (route-9, 2 h 51 min).
 
 Open:
-- The block is not signed off. Run `route-10`, `make signoff` of `eda3533` in a fresh clone with an empty HOME, was in the ECO stage's detailed routing when these records were written; it had reached +1.2 ps of setup at SS after the ECO repair on the extracted wires (-60.9 ps after detailed routing, -19.3 ps after global route), and its tree met every target of the specification's Clock tree section on the global-route estimate but the insertion delay, which is measured on the final layout (328.3 ps on the estimate; route-9's flow reads 323.2 ps there and 297.4 ps on its final layout). Nothing of it is signed off: its final database, its whole `signoff run` and its own checks do not exist yet (Clean-checkout runs, Run route-10). The job table's position was judged at placement and kept (Tree stage, thirteenth trials; the specification's Macro placement). The ECO stage still routes every signal net again, since rerouting only the changed nets stopped on DRT-1231 in route-4.
+- The block is not signed off. Run `route-10`, `make signoff` of `eda3533` in a fresh clone with an empty HOME, was in its VT stage when these records were written; setup at SS on the extracted wires read -19.3 ps after global route, -60.9 ps after detailed routing, +1.2 ps after the ECO repair and -27.3 ps once the ECO stage had routed every signal net again (route-9: -4.8 ps there), so it is expected to miss setup at SS; and its tree met every target of the specification's Clock tree section on the global-route estimate but the insertion delay, which is measured on the final layout (328.3 ps on the estimate; route-9's flow reads 323.2 ps there and 297.4 ps on its final layout). Nothing of it is signed off: its final database, its whole `signoff run` and its own checks do not exist yet (Clean-checkout runs, Run route-10). The job table's position was judged at placement and kept (Tree stage, thirteenth trials; the specification's Macro placement). The ECO stage still routes every signal net again, since rerouting only the changed nets stopped on DRT-1231 in route-4.
 - The own clock-tree check fails at every corner on transitions in release 1.0 (40 misses at SS, 23 at TT, 17 at FF in route-9): each walk context's registers lie in four groups, drawn towards the compare units of all eight banks, and its gate at their middle, so the nets from the eight walk gates to their quarter buffers, up to about 100 um long, reach 148.7 ps at SS (85 ps), some range-cache gates' like nets 86 to 109 ps, and the fabric clock's request gate branch lies 21.6 ps from its free registers (20 ps). Skew, the core clock's gated branches and the insertion delay pass. Larger gates, copies of each gate by location, late gates lifted a level and a buffer per quarter were tried in full runs, and a repeater halfway to each far quarter buffer to global route (Tree stage, eleventh trials). The twelfth trials (Tree stage, twelfth trials), all to the tree stage or global route, tried gate copies at each group of registers before the tree (insertion delay too high), copies hung on the free tree (too few nets at the right arrival nearby), a driver beside the gate or the quarter buffer moved there (151.9 and 243.3 ps on the global-route estimate) and chains of buffers every 50 um with the gate clocked earlier through a tap: this one meets the transition target on the estimate (83.8 ps) and brings the fabric clock's branches within 7.6 ps, but 20 of 36 gates found no earlier clock nearby, five branches lie 20.3 to 23.8 ps late, and setup after the global-route repair is -19.2 ps. None went to detailed routing. The thirteenth trials (Tree stage, thirteenth trials) give the far gates an early clock of their own: taps off the gates' part of the tree and one off the port net, grown into a feed of tap chains for the later gates, with no tap on the free registers' trunk; on route-9's placement this leaves one miss on the global-route estimate (the insertion delay, 328.3 ps on the estimate) and a worst transition of 84.2 ps, and became the default at `eda3533`. Release 1.0 stays the release; the row stays in `signoff/pending` with release 1.0's figures until a whole run of the new tree signs it off. Sign-off's own clock checks (port skew, clock slew at the registers) pass.
 - The wire parasitics before detailed routing were measured against the extraction on route-6b (Wire parasitics before detailed routing). A 15 ps setup margin on the global-route repair (run margin-12a, to detailed routing and extraction) cut the loss from the global-route estimate to the extracted layout from 29.5 to 25.0 ps (TNS -496.5 to -248.4 ps) for 188 more VT swaps; it is the default from `eda3533` on, and route-10 lost 41.6 ps from the global-route estimate to the extracted layout with it (Wire parasitics before detailed routing, Repair margin at global route, measured through detailed routing; Clean-checkout runs, Run route-10).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
