@@ -2,7 +2,7 @@
 Power
 =====
 
-The block's power is judged at the peak workload: back-to-back 64-byte puts that all miss the cache, with every walk context busy and completions at full rate. Sign-off finds it on the final netlist at TT (0.7 V, 25 C) with extracted parasitics, the activity of the testbench's ``workload`` run and the functional SDC's period. The 13 SRAM macros have typical-only views with placeholder energies, so each macro counts with the specification's per-macro estimate instead (Design specification, Memories). Every figure in this chapter is therefore an estimate. The measured figures are those of route-9 (commit ``c4c5ca3``), the signed-off layout that is handed off.
+The block's power is judged at the peak workload: back-to-back 64-byte puts that all miss the cache, with every walk context busy and completions at full rate. Sign-off finds it on the final netlist at TT (0.7 V, 25 C) with extracted parasitics, the activity of the testbench's ``workload`` run and the functional SDC's period. The 13 SRAM macros have typical-only views with placeholder energies, so each macro counts with the specification's per-macro estimate instead (Design specification, Memories). Every figure in this chapter is therefore an estimate. The measured figures are those of route-10b (commit ``eda3533``, release 1.1), the signed-off layout that is handed off, beside release 1.0's route-9 (commit ``c4c5ca3``) where both are given.
 
 Activity
 ========
@@ -65,30 +65,32 @@ The specification does not say whether its figure includes leakage. If it is the
 Block power
 ===========
 
-Route-9's whole sign-off run gives, at TT:
+Route-10b's whole sign-off run (release 1.1) gives, at TT, against route-9's (release 1.0):
 
-=============================================== ==========
-part                                            power
-=============================================== ==========
-internal (Liberty)                              12.45 mW
-switching                                       8.52 mW
-leakage (Liberty)                               1.80 mW
-SRAM figures added                              24.90 mW
-total                                           47.67 mW
-=============================================== ==========
+=============================================== ========== ==========
+part                                            route-10b  route-9
+=============================================== ========== ==========
+internal (Liberty)                              12.79 mW   12.45 mW
+switching                                       8.66 mW    8.52 mW
+leakage (Liberty)                               1.80 mW    1.80 mW
+SRAM figures added                              24.90 mW   24.90 mW
+total                                           48.14 mW   47.67 mW
+=============================================== ========== ==========
 
-By group, that is 6.92 mW in the clock network, 6.29 mW in sequential cells, 6.32 mW in combinational cells and 28.15 mW in the macros.
+By group, that is 7.40 mW in the clock network (route-9: 6.92 mW), 6.29 mW in sequential cells, 6.31 mW in combinational cells (6.32 mW) and 28.15 mW in the macros. The clock network's tap chains, which give the far clock gates their early clock in release 1.1, account for the rise.
 
 Static IR drop
 ==============
 
-Sign-off solves each rail at the workload's own power (47.67 mW) with the bump pads' feed boxes on M9 as the only sources, and holds it to 2.4% (Design specification, IR budget). Static drop with fixed feed points is linear in the load currents, so the result at 1.25 times the peak power is sign-off's drop scaled by 1.25. ``make ir-scaled`` reads sign-off's terminal voltages and writes that result with a drop map of each rail. It fails on a missing or unreadable file, an empty rail, a log that does not match the voltages, or a drop over 3%, and ``make ir-scaled-cases`` runs it on one bad input of each kind.
+Sign-off solves each rail at the workload's own power (48.14 mW in route-10b, 47.67 mW in route-9) with the bump pads' feed boxes on M9 as the only sources, and holds it to 2.4% (Design specification, IR budget). Static drop with fixed feed points is linear in the load currents, so the result at 1.25 times the peak power is sign-off's drop scaled by 1.25. ``make ir-scaled`` reads sign-off's terminal voltages and writes that result with a drop map of each rail. It fails on a missing or unreadable file, an empty rail, a log that does not match the voltages, or a drop over 3%, and ``make ir-scaled-cases`` runs it on one bad input of each kind.
 
-===== ================== =================== ======== =========== ==============================
-rail  at 47.67 mW        at 1.25 times       limit    margin      worst terminal
-===== ================== =================== ======== =========== ==============================
-VDD   15.09 mV (2.16%)   18.86 mV (2.69%)    21.0 mV  0.31 pt     x 196.128, y 162.270 um, M1
-VSS   14.10 mV (2.01%)   17.62 mV (2.52%)    21.0 mV  0.48 pt     x 196.128, y 162.540 um, M1
-===== ================== =================== ======== =========== ==============================
+================ ================== =================== ======== =========== ==============================
+rail, run        at the power       at 1.25 times       limit    margin      worst terminal
+================ ================== =================== ======== =========== ==============================
+VDD, route-10b   15.08 mV (2.15%)   18.85 mV (2.69%)    21.0 mV  0.31 pt     x 196.128, y 162.270 um, M1
+VSS, route-10b   14.08 mV (2.01%)   17.60 mV (2.51%)    21.0 mV  0.49 pt     x 196.128, y 162.540 um, M1
+VDD, route-9     15.09 mV (2.16%)   18.86 mV (2.69%)    21.0 mV  0.31 pt     x 196.128, y 162.270 um, M1
+VSS, route-9     14.10 mV (2.01%)   17.62 mV (2.52%)    21.0 mV  0.48 pt     x 196.128, y 162.540 um, M1
+================ ================== =================== ======== =========== ==============================
 
-Both worst points lie at the north end of the channel between banks 6 and 7, in the top row of cells (route-7's lay at the same place between banks 2 and 3, x 99.198 um). The maps of route-9 are runs/ir_vdd_route9.png and runs/ir_vss_route9.png, those of route-7 runs/ir_vdd_route7.png and runs/ir_vss_route7.png, and those of route-6b are in the run record Static IR drop at 1.25 times power. The figures rest on the SRAMs' typical-only views and the specification's per-macro estimates, so they are estimates.
+Both worst points lie at the north end of the channel between banks 6 and 7, in the top row of cells (route-7's lay at the same place between banks 2 and 3, x 99.198 um). The maps of route-10b are runs/ir_vdd_route10b.png and runs/ir_vss_route10b.png, those of route-9 runs/ir_vdd_route9.png and runs/ir_vss_route9.png, those of route-7 runs/ir_vdd_route7.png and runs/ir_vss_route7.png, and those of route-6b are in the run record Static IR drop at 1.25 times power. The figures rest on the SRAMs' typical-only views and the specification's per-macro estimates, so they are estimates.

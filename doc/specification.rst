@@ -325,7 +325,7 @@ The tree stage builds the tree in these steps (``flow/scripts/cts.tcl``):
 5. Gated branches that come early are raised to the free registers' median by whole BUFx2 delay buffers at the gate's clock pin, never past it, and early leaves by buffers ahead of their driver. Where that driver also feeds other buffers, the leaf's registers move behind a buffer of their own instead, so that no other leaf is delayed with them. The fabric clock's free registers are raised to its latest branch, since its request gate's branch came 16 ps after them at the tree stage and a gate can only be delayed.
 6. Each SRAM clock pin gets its own buffer, hung on the free tree where its estimate comes nearest the median, with a repeater every 50 um over a longer wire.
 
-The arrivals are taken on the placement estimate at SS. With steps 4 and 5 the tree meets every target on the global-route estimate except the insertion delay, 328.3 ps on that estimate where route-9's flow reads 323.2 ps and its final layout 297.4 ps (trial tree-13h; Clock tree, hold buffers and port timing, in the run records). The balance then holds on the extracted layout only as far as that estimate follows the routed wires, which is why every gate net and feed is kept short.
+The arrivals are taken on the placement estimate at SS. With steps 4 and 5 the tree meets every target on the global-route estimate except the insertion delay, 328.3 ps on that estimate where route-9's flow reads 323.2 ps and its final layout 297.4 ps (trial tree-13h; Clock tree, hold buffers and port timing, in the run records). On the final layout of run route-10b, the first whole run with these steps, every target is met at SS, TT and FF: insertion delay 305.3 ps, worst tree transition 74.1 ps, gated branches within 16.6 ps and the fabric clock's within 5.9 ps, skew 61.3 ps at SS (Clean-checkout runs, Run route-10 and its completion, route-10b). The balance then holds on the extracted layout only as far as that estimate follows the routed wires, which is why every gate net and feed is kept short.
 
 Floorplan
 =========

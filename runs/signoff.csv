@@ -5,16 +5,16 @@ yarkergate_mag,bench_hit_latency_cycles,5
 yarkergate_mag,bench_level_order_miss_cycles_per_check,2.847
 yarkergate_mag,bench_miss_cycles_per_check,2.88
 yarkergate_mag,bench_miss_latency_cycles,31
-yarkergate_mag,cell_area_um2,8087.47
+yarkergate_mag,cell_area_um2,8160.09
 yarkergate_mag,core_area_um2,36088.4
 yarkergate_mag,die_area_um2,37771.5
 yarkergate_mag,excepted_endpoints,754
 yarkergate_mag,exceptions,15
-yarkergate_mag,hold_slack_ns,0.003252
+yarkergate_mag,hold_slack_ns,0.004207
 yarkergate_mag,max_delays_ns,0.94
 yarkergate_mag,period_ns,0.943
-yarkergate_mag,power_mw,47.671
-yarkergate_mag,setup_slack_ns,0.001795
+yarkergate_mag,power_mw,48.1445
+yarkergate_mag,setup_slack_ns,0.001337
 yarkergate_mag,synth_cells,49826
 yarkergate_mag,timed_endpoints,38785
-yarkergate_mag,wire_length_um,590993
+yarkergate_mag,wire_length_um,591087
