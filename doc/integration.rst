@@ -7,7 +7,7 @@ Integration notes
 Outline
 =======
 
-The block is a rectangle with the wide side east-west. In runs route-9 (release 1.0) and route-10b (release 1.1) the die is 228.96 by 164.97 um (1.39:1), with the core 2.16 um inside each edge. The die is sized from the first synthesis and is never less than 212 um wide. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built from the repository with make, as given under Hand-off views.
+The block is a rectangle with the wide side east-west. In runs route-9 (release 1.0) and route-10b and route-12 (release 1.1) the die is 228.96 by 164.97 um (1.39:1), with the core 2.16 um inside each edge. The die is sized from the first synthesis and is never less than 212 um wide. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built from the repository with make, as given under Hand-off views.
 
 Signals route on M2 to M7 inside the block, and its own power grid takes M8 and M9 over the whole outline. No tracks are left for chip nets across the block, and the abstract covers M1 to M7 in full.
 

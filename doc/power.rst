@@ -65,7 +65,7 @@ The specification does not say whether its figure includes leakage. If it is the
 Block power
 ===========
 
-Route-10b's whole sign-off run (release 1.1) gives, at TT, against route-9's (release 1.0):
+Route-10b's whole sign-off run (release 1.1) gives, at TT, against route-9's (release 1.0); route-12's gives route-10b's figures, and the record of its figures is the same file:
 
 =============================================== ========== ==========
 part                                            route-10b  route-9

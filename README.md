@@ -4,45 +4,45 @@
 
 ![routed block](runs/routed.png)
 
-The routed block of run `route-10` (commit `eda3533`, drawn from its final database in run `route-10b`; the cells, coloured by unit, without the fill): the eight node banks along the north edge in four mirrored pairs, each channel between them with rows only at its north end, where the bank's clock buffer and address drivers stand; the walk engine (purple) below the banks, the range cache (blue) and request unit (orange) beside the request pins on the west edge, the miss queue (red), verdict unit (green), count macros and counters (brown) on the south edge, and the AHB slave and clock-domain crossing in the north-west corner.
+The routed block of run `route-12` (commit `e6300e4`, drawn from its final database, and identical byte for byte to the picture of route-10's; the cells, coloured by unit, without the fill): the eight node banks along the north edge in four mirrored pairs, each channel between them with rows only at its north end, where the bank's clock buffer and address drivers stand; the walk engine (purple) below the banks, the range cache (blue) and request unit (orange) beside the request pins on the west edge, the miss queue (red), verdict unit (green), count macros and counters (brown) on the south edge, and the AHB slave and clock-domain crossing in the north-west corner.
 
 ## Targets and measured results
 
-**Release 1.1 is signed off on the final layout of run `route-10b`: its whole `signoff run` gives SIGNOFF PASS and every one of the block's own checks passes, so its `make signoff` exits with status 0** (Status). Run `route-10` is `make signoff` in a fresh clone of commit `eda3533` with an empty HOME; it ran from synthesis through the final stage and stopped there, before the GDS, when the machine's session ended. Run `route-10b` is `make signoff` started again in the same clone at the same commit, which found every database up to the final one in place and ran the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views (Clean-checkout runs, in `runs/`). Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable:
+**Release 1.1 is signed off: run `route-12`, one uninterrupted `make signoff` of commit `e6300e4` in a fresh clone with an empty HOME, gives SIGNOFF PASS in its whole `signoff run`, every one of the block's own checks passes, and `make signoff` exits with status 0** (Status). It ran from synthesis through the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views in 2 h 46 min (Clean-checkout runs, Run route-12, in `runs/`). Commit `e6300e4` has the flow, script and RTL files of commit `eda3533`, whose run `route-10` stopped after its final stage when the machine's session ended and was finished in its clone as run `route-10b`; route-12 gives every figure of route-10b, and `runs/signoff.csv` written from either report is the same file. Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable (lock because a clone outside the project's checkout has no source of the locked limits to compare; `signoff run --only lock` in the checkout passes 2 of 2 at `e4ea4f0`):
 
     SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-`signoff run --release` on route-10b's databases at commit `eda3533` also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.1 (tag `v1.1`) is the commit that brings in route-10b's records on top of `eda3533`'s flow (after `eda3533` only the README, `doc/`, `runs/`, `.gitignore` and the project's pending list change, no flow, script or RTL file), where `signoff run --release` on the same databases passes again. Against release 1.0 (tag `v1.0`, commit `0fd4982`, run `route-9`), which passed `signoff run` but failed the own clock-tree check, the tree stage gives every far clock gate and the fabric crossing's capture gate an early clock of its own through tap chains, balances the gated branches by whole buffers, raises the fabric clock to its latest branch, and the global-route repair keeps a 15 ps setup margin (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); the table of release 1.0 against route-10b is in Clean-checkout runs, Run route-10 and its completion, route-10b.
+`signoff run --release` on route-12's databases at commit `e6300e4` also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.1 (tag `v1.1`) is commit `e6300e4`. Release 1.0 (tag `v1.0`, commit `0fd4982`, run `route-9`) can still be rebuilt from its commit with `make signoff`; it passed `signoff run` but failed the own clock-tree check. Against it, release 1.1's tree stage gives every far clock gate and the fabric crossing's capture gate an early clock of its own through tap chains, balances the gated branches by whole buffers, raises the fabric clock to its latest branch, and the global-route repair keeps a 15 ps setup margin (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); the table of release 1.0 against route-10b, whose figures route-12 repeats, is in Clean-checkout runs, Run route-10 and its completion, route-10b.
 
-Of route-10b's own checks, the netlist simulation, the port-register check at SS, TT and FF, the clock-tree check at SS, TT and FF and the cell check pass (0 of 8 failed), and so do the scaled IR drop, the pin order and the hand-off views.
+Of route-12's own checks, the netlist simulation, the port-register check at SS, TT and FF, the clock-tree check at SS, TT and FF and the cell check pass (0 of 8 failed), and so do the scaled IR drop, the pin order and the hand-off views.
 
 | target (the specification's) | limit | measured | run, commit |
 |---|---|---|---|
-| hit throughput, `bench_hit_cycles_per_check` | at most 1.0 | 1.0 | `route-10b`, `eda3533`, bench |
-| hit latency, `bench_hit_latency_cycles` | at most 5 | 5 | `route-10b`, bench |
-| miss latency, 12 levels, `bench_miss_latency_cycles` | at most 32 | 31 | `route-10b`, bench |
-| miss throughput, address-order nodes, `bench_miss_cycles_per_check` | at most 3.0 | 2.88 | `route-10b`, bench |
-| miss throughput, level-order nodes | at most 3.0 | 2.847 | `route-10b`, bench |
-| walks that all end on level 12 (reported) | none | 3.43 | `route-10b`, bench |
-| core clock at SS with OCV, routed | slack not negative | +1.3 ps (TT +150.0 ps, FF +215.1 ps; shift +662.6 ps at SS; route-9: +1.8 ps) | `route-10b`, whole `signoff run` |
-| hold, routed | slack not negative | +4.2 ps at FF, +10.5 ps at TT, +5.3 ps at SS, both modes | `route-10b`, whole `signoff run` |
-| port skew at SS | 5% of the period (47.15 ps) | 25.9 ps (route-9: 17.2 ps, route-7: 58.8 ps) | `route-10b`, whole `signoff run` |
-| port registers from the mean (the Clock tree targets) | 30 ps | none over at SS, TT or FF (route-7: 44 over at SS) | `route-10b`, own check |
-| clock tree: transition, gated branches, skew, insertion at SS | 85 ps, 20 ps, 94.3 ps, 314 ps | 74.1 ps, 16.6 ps (fabric clock 5.9 ps), 61.3 ps, 305.3 ps; at TT 64.7, 13.6, 41.9 ps and at FF 61.0, 11.9, 37.4 ps (route-9: 148.7 ps, 14.0 ps, fabric clock 21.6 ps, 46.9 ps, 297.4 ps) | `route-10b`, own check |
-| clock slew at the registers, TT | 60 ps | 38.61 ps (route-9: 46.14 ps) | `route-10b`, whole `signoff run` |
-| signal transition, SS | 320 ps | 314.0 ps (route-9: 310.6 ps; route-8: 326.1 ps on 2 pins) | `route-10b`, whole `signoff run` |
-| placed cells | about 50,000 | 53,982 routed, 1,445 of them hold buffers (route-9: 53,410 and 1,493; route-7: 54,231 and 2,347) | `route-10b`, whole `signoff run` |
+| hit throughput, `bench_hit_cycles_per_check` | at most 1.0 | 1.0 | `route-12`, `e6300e4`, bench |
+| hit latency, `bench_hit_latency_cycles` | at most 5 | 5 | `route-12`, bench |
+| miss latency, 12 levels, `bench_miss_latency_cycles` | at most 32 | 31 | `route-12`, bench |
+| miss throughput, address-order nodes, `bench_miss_cycles_per_check` | at most 3.0 | 2.88 | `route-12`, bench |
+| miss throughput, level-order nodes | at most 3.0 | 2.847 | `route-12`, bench |
+| walks that all end on level 12 (reported) | none | 3.43 | `route-12`, bench |
+| core clock at SS with OCV, routed | slack not negative | +1.3 ps (TT +150.0 ps, FF +215.1 ps; shift +662.6 ps at SS; route-9: +1.8 ps) | `route-12`, whole `signoff run` |
+| hold, routed | slack not negative | +4.2 ps at FF, +10.5 ps at TT, +5.3 ps at SS, both modes | `route-12`, whole `signoff run` |
+| port skew at SS | 5% of the period (47.15 ps) | 25.9 ps (route-9: 17.2 ps, route-7: 58.8 ps) | `route-12`, whole `signoff run` |
+| port registers from the mean (the Clock tree targets) | 30 ps | none over at SS, TT or FF (route-7: 44 over at SS) | `route-12`, own check |
+| clock tree: transition, gated branches, skew, insertion at SS | 85 ps, 20 ps, 94.3 ps, 314 ps | 74.1 ps, 16.6 ps (fabric clock 5.9 ps), 61.3 ps, 305.3 ps; at TT 64.7, 13.6, 41.9 ps and at FF 61.0, 11.9, 37.4 ps (route-9: 148.7 ps, 14.0 ps, fabric clock 21.6 ps, 46.9 ps, 297.4 ps) | `route-12`, own check |
+| clock slew at the registers, TT | 60 ps | 38.61 ps (route-9: 46.14 ps) | `route-12`, whole `signoff run` |
+| signal transition, SS | 320 ps | 314.0 ps (route-9: 310.6 ps; route-8: 326.1 ps on 2 pins) | `route-12`, whole `signoff run` |
+| placed cells | about 50,000 | 53,982 routed, 1,445 of them hold buffers (route-9: 53,410 and 1,493; route-7: 54,231 and 2,347) | `route-12`, whole `signoff run` |
 | `CACHE_ENTRIES` | 24 to 48 | 24 (32 gave 55,825 synthesised cells) | synthesis, `7589d59` |
-| utilisation | 56% | 58.1% routed: cells, taps and macros over the core, as sign-off counts it; the own cell check also prints 57.8% without the taps, the figure that it holds to its 70% bound | `route-10b`, whole `signoff run` |
-| outline | about 1.4:1, at least 212 um wide, at most 37,800 um2 | 228.96 x 164.97 um (1.39:1, 37,771.5 um2) | `route-10b`, whole `signoff run` |
-| SLVT share | at most 32% of the cells | 4.9% of the cells (2,666), 3.9% of the area, after the VT stage's 72 swaps; no dont-use cell | `route-10b`, own cell check |
-| signal layers | M1 to M7 | M2 to M7 (M2 102,413 um, M3 158,333, M4 144,135, M5 71,345, M6 105,716, M7 9,145 um; 591,087 um and 701,294 vias), M8 and M9 power only | `route-10b`, whole `signoff run` |
-| peak power (estimate) | none | 48.14 mW at TT over the peak workload, of which 28.15 mW in the 13 SRAMs, 7.40 mW in the clock tree and 1.80 mW leakage (route-9: 47.67 mW) | `route-10b`, whole `signoff run` |
-| static IR drop (estimate) | 2.4% a rail at the workload's power | 2.15% (15.1 mV), fed only at the bumps | `route-10b`, whole `signoff run` |
-| static IR drop at 1.25 times the power (estimate) | 3% a rail | VDD 2.69%, VSS 2.51% (`make ir-scaled` on sign-off's own rail voltages) | `route-10b` |
-| DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass; detailed routing and the ECO stage end with 0 router violations; the kit has no antenna rules | `route-10b`, whole `signoff run` |
+| utilisation | 56% | 58.1% routed: cells, taps and macros over the core, as sign-off counts it; the own cell check also prints 57.8% without the taps, the figure that it holds to its 70% bound | `route-12`, whole `signoff run` |
+| outline | about 1.4:1, at least 212 um wide, at most 37,800 um2 | 228.96 x 164.97 um (1.39:1, 37,771.5 um2) | `route-12`, whole `signoff run` |
+| SLVT share | at most 32% of the cells | 4.9% of the cells (2,666), 3.9% of the area, after the VT stage's 72 swaps; no dont-use cell | `route-12`, own cell check |
+| signal layers | M1 to M7 | M2 to M7 (M2 102,413 um, M3 158,333, M4 144,135, M5 71,345, M6 105,716, M7 9,145 um; 591,087 um and 701,294 vias), M8 and M9 power only | `route-12`, whole `signoff run` |
+| peak power (estimate) | none | 48.14 mW at TT over the peak workload, of which 28.15 mW in the 13 SRAMs, 7.40 mW in the clock tree and 1.80 mW leakage (route-9: 47.67 mW) | `route-12`, whole `signoff run` |
+| static IR drop (estimate) | 2.4% a rail at the workload's power | 2.15% (15.1 mV), fed only at the bumps | `route-12`, whole `signoff run` |
+| static IR drop at 1.25 times the power (estimate) | 3% a rail | VDD 2.69%, VSS 2.51% (`make ir-scaled` on sign-off's own rail voltages) | `route-12` |
+| DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass; detailed routing and the ECO stage end with 0 router violations; the kit has no antenna rules | `route-12`, whole `signoff run` |
 
-Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s; `c4c5ca3`, 704 s; `c94441d`, 819 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual).
+Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s; `c4c5ca3`, 704 s; `c94441d`, 819 s; `e6300e4`, 798 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual).
 
 ## Status
 
@@ -50,18 +50,17 @@ Closed:
 - The full-size RTL passes its self-checking testbench (twelve runs) through `signoff`, on the RTL and as gate-level runs of the synthesised and final netlists; 30 of 30 mutants and 19 of 20 in control logic are caught, and the survivor (94) is shown equivalent by two proofs run outside the repository (Testbench on the full RTL). Coverage: 100% of lines, 431 of 432 branches.
 - The two Murphi models of the deregistration protocol and of the pipeline pass (`make model`, outside CI).
 - The placed design meets the floorplan rules (`make check-plan`) and its constraints (`signoff run --early`).
-- Whole sign-off with every own check: SIGNOFF PASS on route-10b's final layout and 0 of 8 own checks failed, so `make signoff` exits with status 0 (route-10 and route-10b, commit `eda3533`). Release 1.0's run route-9, one uninterrupted `make signoff` of commit `c4c5ca3` in a fresh clone with an empty HOME (2 h 51 min), gave SIGNOFF PASS with the own clock-tree check failing.
-- The clock tree meets the specification's Clock tree targets at SS, TT and FF on the final layout (route-10b: worst tree transition 74.1 ps at SS for 85 ps, gated branches within 16.6 ps of the free registers and the fabric clock's within 5.9 ps for 20 ps, skew 61.3 ps for 94.3 ps, insertion delay 305.3 ps for 314 ps; route-9 had 40 misses at SS, 23 at TT and 17 at FF, up to 148.7 ps). Cause of route-9's misses: each walk context's registers feed the compare units of all eight banks, so placement spreads them in four groups 40 to 98 um from their gate, and every earlier fix hung the gate's clock off the tree already balanced for the free registers. The tree stage now gives every far gate, and the fabric crossing's capture gate, an early clock of its own through tap chains off the gates' part of the tree or one tap on the port net, so that the gate can drive its quarter buffers through buffer chains and still land within 20 ps; gated branches are balanced by whole buffers and the fabric clock is raised to its latest branch (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials; the specification's Clock tree steps). Larger gates, gate copies, late gates lifted a level, a buffer per quarter and halfway repeaters were tried before it (Clock tree, hold buffers and port timing, up to Tree stage, twelfth trials), and moving the job table at placement did not shorten the walk contexts' spread (fp-13W, fp-13E).
-- Setup, hold and port skew are met in both modes at SS, TT and FF on the routed block (route-10b: setup +1.3 ps at SS, hold +4.2 ps at FF, port skew 25.9 ps for 47.15 ps; route-9: +1.8 ps, +3.3 ps, 17.2 ps). The causes read in route-7's clock paths were fixed at the tree stage: the leaf balancer had delayed a tree net's driver for one early register on it and so made seven leaves about 55 ps late, the compare units' port registers among them; each wide gate net now reaches its leaves through a buffer per quarter; and the channels between the banks keep rows at their north end, where the SRAM clock buffers stand beside their pins (Clock tree, hold buffers and port timing).
-- Signal transition: the ECO stage's rerouting had left two counter-unit pins at 326.1 ps at SS for 320 ps (route-8). The VT stage now gives the SLVT twin of its driver, with the same outline and pins, to each net within 5% of the limit; in route-10b the worst transition is 314.0 ps, on a net whose driver, a scan register, has no SLVT twin (route-9: 310.6 ps).
+- Whole sign-off with every own check: one uninterrupted `make signoff` of commit `e6300e4` in a fresh clone with an empty HOME (route-12, 2 h 46 min) gives SIGNOFF PASS, 0 of 8 own checks fail, and it exits with status 0; `signoff run --release` passes on its databases. Route-10 and its completion route-10b (commit `eda3533`, the same flow files) gave the same figures. Release 1.0's run route-9, one uninterrupted `make signoff` of commit `c4c5ca3` in a fresh clone with an empty HOME (2 h 51 min), gave SIGNOFF PASS with the own clock-tree check failing.
+- The clock tree meets the specification's Clock tree targets at SS, TT and FF on the final layout (route-12 and route-10b: worst tree transition 74.1 ps at SS for 85 ps, gated branches within 16.6 ps of the free registers and the fabric clock's within 5.9 ps for 20 ps, skew 61.3 ps for 94.3 ps, insertion delay 305.3 ps for 314 ps; route-9 had 40 misses at SS, 23 at TT and 17 at FF, up to 148.7 ps). Cause of route-9's misses: each walk context's registers feed the compare units of all eight banks, so placement spreads them in four groups 40 to 98 um from their gate, and every earlier fix hung the gate's clock off the tree already balanced for the free registers. The tree stage now gives every far gate, and the fabric crossing's capture gate, an early clock of its own through tap chains off the gates' part of the tree or one tap on the port net, so that the gate can drive its quarter buffers through buffer chains and still land within 20 ps; gated branches are balanced by whole buffers and the fabric clock is raised to its latest branch (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials; the specification's Clock tree steps). Larger gates, gate copies, late gates lifted a level, a buffer per quarter and halfway repeaters were tried before it (Clock tree, hold buffers and port timing, up to Tree stage, twelfth trials), and moving the job table at placement did not shorten the walk contexts' spread (fp-13W, fp-13E).
+- Setup, hold and port skew are met in both modes at SS, TT and FF on the routed block (route-12 and route-10b: setup +1.3 ps at SS, hold +4.2 ps at FF, port skew 25.9 ps for 47.15 ps; route-9: +1.8 ps, +3.3 ps, 17.2 ps). The causes read in route-7's clock paths were fixed at the tree stage: the leaf balancer had delayed a tree net's driver for one early register on it and so made seven leaves about 55 ps late, the compare units' port registers among them; each wide gate net now reaches its leaves through a buffer per quarter; and the channels between the banks keep rows at their north end, where the SRAM clock buffers stand beside their pins (Clock tree, hold buffers and port timing).
+- Signal transition: the ECO stage's rerouting had left two counter-unit pins at 326.1 ps at SS for 320 ps (route-8). The VT stage now gives the SLVT twin of its driver, with the same outline and pins, to each net within 5% of the limit; in route-12 and route-10b the worst transition is 314.0 ps, on a net whose driver, a scan register, has no SLVT twin (route-9: 310.6 ps).
 - The own port-register check passes at SS, TT and FF.
 - The design-review findings each have a test or a run, and all 24 are closed (Design review).
-- The hand-off views (`make views`: GDS, abstract LEF with the bump supply pins, Liberty at SS, TT and FF written one corner a session, netlists, SPEF, SDC) are built from route-10b's final database and hold to each other; the pin order is read from the final DEF and holds to `flow/pin_order.cfg`; both checks refuse their bad inputs.
-- The static drop of each rail at 1.25 times the workload's power is derived from sign-off's own rail voltages (VDD 2.69%, VSS 2.51% in route-10b, for 3%; maps runs/ir_vdd_route10b.png and runs/ir_vss_route10b.png).
+- The hand-off views (`make views`: GDS, abstract LEF with the bump supply pins, Liberty at SS, TT and FF written one corner a session, netlists, SPEF, SDC) are built from route-12's final database (and were from route-10b's) and hold to each other; the pin order is read from the final DEF and holds to `flow/pin_order.cfg`; both checks refuse their bad inputs.
+- The static drop of each rail at 1.25 times the workload's power is derived from sign-off's own rail voltages (VDD 2.69%, VSS 2.51% in route-12 and route-10b, for 3%; maps runs/ir_vdd_route10b.png and runs/ir_vss_route10b.png, which route-12's maps equal byte for byte).
 
 Open:
-- No uninterrupted `make signoff` of release 1.1's flow files has finished: route-10 stopped after its final stage when the machine's session ended, and route-10b finished it in the same clone. Route-9 showed that `make signoff` runs from a clean checkout without a stop (2 h 51 min on release 1.0's flow); route-10's stages took 4 h 2 min to the final database on this machine.
-- Setup at SS is met by 1.3 ps, and only after the VT stage's second session (five launch clock buffers and two registers to SLVT took it from -27.3 ps). The loss from the global-route estimate to the extracted layout grew to 41.6 ps with the new tree and the 15 ps repair margin (route-9: 29.5 ps without the margin; margin-12a: 25.0 ps with it on release 1.0's tree): the worst paths end at bank 0's compare-unit outcome registers, whose gate takes its clock through four taps from the port net; that clock came 18 ps earlier on the extracted wires than on the estimate, and a feed from the port shares no clock path with the free tree, so pessimism removal gives nothing on those paths (Clean-checkout runs, Run route-10 and its completion, route-10b). The ECO stage still routes every signal net again (5,121 s in route-10), since rerouting only the changed nets stopped on DRT-1231 in route-4.
+- Setup at SS is met by 1.3 ps, and only after the VT stage's second session (five launch clock buffers and two registers to SLVT took it from -27.3 ps). The loss from the global-route estimate to the extracted layout grew to 41.6 ps with the new tree and the 15 ps repair margin (route-9: 29.5 ps without the margin; margin-12a: 25.0 ps with it on release 1.0's tree): the worst paths end at bank 0's compare-unit outcome registers, whose gate takes its clock through four taps from the port net; that clock came 18 ps earlier on the extracted wires than on the estimate, and a feed from the port shares no clock path with the free tree, so pessimism removal gives nothing on those paths (Clean-checkout runs, Run route-10 and its completion, route-10b). The ECO stage still routes every signal net again (5,121 s in route-10), since rerouting only the changed nets stopped on DRT-1231 in route-4 (2,579 s in route-12).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
 
 ## Building and testing
