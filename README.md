@@ -12,7 +12,7 @@ The routed block of run `route-12` (commit `e6300e4`, drawn from its final datab
 
     SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-`signoff run --release` on route-12's databases at commit `e6300e4` also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.1 (tag `v1.1`) is commit `e6300e4`. Release 1.0 (tag `v1.0`, commit `0fd4982`, run `route-9`) can still be rebuilt from its commit with `make signoff`; it passed `signoff run` but failed the own clock-tree check. Against it, release 1.1's tree stage gives every far clock gate and the fabric crossing's capture gate an early clock of its own through tap chains, balances the gated branches by whole buffers, raises the fabric clock to its latest branch, and the global-route repair keeps a 15 ps setup margin (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); the table of release 1.0 against route-10b, whose figures route-12 repeats, is in Clean-checkout runs, Run route-10 and its completion, route-10b.
+`signoff run --release` on route-12's databases at commit `e6300e4` also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.1 (tag `v1.1`) is commit `e6300e4`. After it, the ECO stage's script gains an option that is off by default (`FLOW_ECO_REROUTE=changed`, trial eco-14a); with the default it runs the same commands in the same order as release 1.1's, and no whole `make signoff` of a later commit has been run. Release 1.0 (tag `v1.0`, commit `0fd4982`, run `route-9`) can still be rebuilt from its commit with `make signoff`; it passed `signoff run` but failed the own clock-tree check. Against it, release 1.1's tree stage gives every far clock gate and the fabric crossing's capture gate an early clock of its own through tap chains, balances the gated branches by whole buffers, raises the fabric clock to its latest branch, and the global-route repair keeps a 15 ps setup margin (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); the table of release 1.0 against route-10b, whose figures route-12 repeats, is in Clean-checkout runs, Run route-10 and its completion, route-10b.
 
 Of route-12's own checks, the netlist simulation, the port-register check at SS, TT and FF, the clock-tree check at SS, TT and FF and the cell check pass (0 of 8 failed), and so do the scaled IR drop, the pin order and the hand-off views.
 
@@ -60,7 +60,7 @@ Closed:
 - The static drop of each rail at 1.25 times the workload's power is derived from sign-off's own rail voltages (VDD 2.69%, VSS 2.51% in route-12 and route-10b, for 3%; maps runs/ir_vdd_route10b.png and runs/ir_vss_route10b.png, which route-12's maps equal byte for byte).
 
 Open:
-- Setup at SS is met by 1.3 ps, and only after the VT stage's second session (five launch clock buffers and two registers to SLVT took it from -27.3 ps). The loss from the global-route estimate to the extracted layout grew to 41.6 ps with the new tree and the 15 ps repair margin (route-9: 29.5 ps without the margin; margin-12a: 25.0 ps with it on release 1.0's tree): the worst paths end at bank 0's compare-unit outcome registers, whose gate takes its clock through four taps from the port net; that clock came 18 ps earlier on the extracted wires than on the estimate, and a feed from the port shares no clock path with the free tree, so pessimism removal gives nothing on those paths (Clean-checkout runs, Run route-10 and its completion, route-10b). The ECO stage still routes every signal net again (5,121 s in route-10), since rerouting only the changed nets stopped on DRT-1231 in route-4 (2,579 s in route-12).
+- Setup at SS is met by 1.3 ps, and only after the VT stage's second session (five launch clock buffers and two registers to SLVT took it from -27.3 ps). The loss from the global-route estimate to the extracted layout grew to 41.6 ps with the new tree and the 15 ps repair margin (route-9: 29.5 ps without the margin; margin-12a: 25.0 ps with it on release 1.0's tree): the worst paths end at bank 0's compare-unit outcome registers, whose gate takes its clock through four taps from the port net; that clock came 18 ps earlier on the extracted wires than on the estimate, and a feed from the port shares no clock path with the free tree, so pessimism removal gives nothing on those paths (Clean-checkout runs, Run route-10 and its completion, route-10b). The ECO stage still routes every signal net again (5,121 s in route-10), (2,579 s in route-12): rerouting only the changed nets stopped on DRT-1231 in route-4, and in trial eco-14a (the off-by-default `FLOW_ECO_REROUTE=changed`, which frees the named pin's cell and routes again) it took 3,675 s and left 3,452 router violations (ECO stage: routing only the changed nets, in `runs/`).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
 
 ## Building and testing
