@@ -216,7 +216,7 @@ Address           Register       Access Meaning
 0xA004            DEREG_ABORT    W              end the count wait of the command in flight
 0xA008            STATUS         R              status levels
 0xA00C            CONTROL        RW             request hold
-0xA010            ERRORS         R              error counts
+0xA010            ERRORS         RW             error counts, cleared by a write
 0xA018            CONFIG         R              build parameters
 0xA01C            ID             R              0x4D41_4701
 ================= ============== ============== ===========================================
@@ -282,12 +282,23 @@ STATUS   [1]     dereg_busy    a deregistration command is in flight
 STATUS   [2]     hold          copy of CONTROL.hold
 STATUS   [3]     quiet         the core holds ``req_ready`` low for CONTROL.hold, and every accepted request has had its verdict transferred
 CONTROL  [0]     hold          hold ``req_ready`` low
-ERRORS   [15:0]  walk_errors   searches ended after 16 nodes, saturating
-ERRORS   [31:16] cpl_dropped   completions dropped during the clear, saturating
+ERRORS   [15:0]  walk_errors   searches ended after 16 nodes, saturating; a write with this field not 0 clears it
+ERRORS   [31:16] cpl_dropped   completions dropped during the clear, saturating; a write with this field not 0 clears it
 CONFIG   [7:0]   cache_entries value of ``CACHE_ENTRIES``
 ======== ======= ============= =============================================================================================================
 
 Unnamed bits read as 0. STATUS is synchronised from the core and may lag it by a few fabric cycles. CONTROL.hold is cleared by ``ahb_hresetn`` and whenever STATUS.core_ready is 0. Firmware sets it around a change of a live tree that needs several node writes (a rotation, for example), waits for STATUS.quiet, makes the writes and clears it, since a search between the writes could otherwise deny a registered region.
+
+ERRORS
+------
+
+ERRORS is writable from release 1.2 on. Release 1.1 and earlier answer a write to it with ERROR, and only a core reset clears its counts there.
+
+A write clears each count whose field in the written data is not 0 and leaves the other count as it is, so writing back the value just read clears exactly the counts that were read as not 0, and a write of 0 clears nothing. Like every core register, the write needs the core: it inserts wait states, and it ends with ERROR while STATUS.core_ready is 0 or when the core is reset while it is in flight. A write that ends with ERROR clears nothing, unless the core reset cut it off, which clears both counts anyway.
+
+The clear takes effect at one ``core_clk`` edge after the write's address phase and before its response. A count that increases at that same edge reads 1 after it, since the increment is kept. Increments at earlier edges are cleared, and increments at later edges count up from 0, saturating at 0xFFFF as before. A read of ERRORS whose address phase follows the write's response therefore returns the cleared count plus every later increment, and a read before it returns the count from before the clear. A second write right after the first is served once the first has ended, like any two AHB transfers.
+
+ERRORS.cpl_dropped only increases while the core clears after a reset, when STATUS.core_ready is 0 and every write to ERRORS ends with ERROR, so a clear of it never meets its increment.
 
 Resets
 ======
@@ -295,7 +306,7 @@ Resets
 Core reset
 ----------
 
-``core_rst_n`` is asserted asynchronously and released through a two-stage synchroniser. While it is asserted ``req_ready``, ``vrd_valid`` and ``evt_valid`` are low. Requests accepted before the reset get no verdict, and an event not yet transferred is lost. After the release the core clears the job table (every job disabled) and the counts in 256 cycles, with ``req_ready`` low, and then raises core_ready. The region cache, the miss queue, the walks, the deregistration sequencer, the error counts and the event sequence number start empty or at zero. The nodes keep their contents. Completions that arrive during the clear are dropped and counted in ERRORS.cpl_dropped. The DMA engine must drain or discard its outstanding accesses when the core is reset alone, since their completions would otherwise skew the counts.
+``core_rst_n`` is asserted asynchronously and released through a two-stage synchroniser. While it is asserted ``req_ready``, ``vrd_valid`` and ``evt_valid`` are low. Requests accepted before the reset get no verdict, and an event not yet transferred is lost. After the release the core clears the job table (every job disabled) and the counts in 256 cycles, with ``req_ready`` low, and then raises core_ready. The region cache, the miss queue, the walks, the deregistration sequencer, the error counts and the event sequence number start empty or at zero. Apart from a core reset, only an ERRORS write clears the error counts. The nodes keep their contents. Completions that arrive during the clear are dropped and counted in ERRORS.cpl_dropped. The DMA engine must drain or discard its outstanding accesses when the core is reset alone, since their completions would otherwise skew the counts.
 
 The fabric side sees core_ready fall within a few fabric cycles. Every AHB access that needs the core then ends with ERROR, including one in flight, until core_ready is seen high again.
 
@@ -321,6 +332,9 @@ DEREG_COMMAND and a search of the region       a search that read the node befor
 a grant and a completion on one count word     both are applied, in either order
 two updates of one count in consecutive cycles both are applied
 a COUNT read and an update                     the read returns the count before or after the update, order free
+an ERRORS read and an increment                the read returns the count before or after the increment, order free
+an ERRORS write and an increment at its clear  the increment is kept, so the count reads 1 after the clear
+an ERRORS write and a deregistration waiting   independent; the clear touches neither the counts of the regions nor the command
 a NODE commit with new_region and an access    firmware must not register a region in a node with accesses outstanding
 two AHB transfers                              serialised by the AHB protocol
 ============================================== ===========================================================================================================================================
