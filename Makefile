@@ -9,6 +9,7 @@ include flow.mk
 include power.mk
 include views.mk
 include checks.mk
+include eco.mk
 include model/model.mk
 
 bench:
