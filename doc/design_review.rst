@@ -158,3 +158,37 @@ The architecture was reviewed before design work by working concrete cases throu
      - A 16-entry walk-verdict buffer with a slot reserved before each walk starts, a hit output FIFO, and ``req_ready`` low unless the block can hold the verdict of one more request.
      - ``random`` (long stretches of ``vrd_ready`` low)
      - closed
+
+ERRORS writes in release 1.2
+----------------------------
+
+The change that makes ERRORS writable (Interface and programming, ERRORS) was reviewed from the requirements, the specification and the RTL patch alone, by working the cases below through the patched RTL cycle by cycle and in small simulations of the patched RTL. Findings 3.1 to 3.3 came from that review and from the release 1.2 bench. The cases that showed no fault were an increment at the clear's edge for each count, a clear while a deregistration waits for its counts, a write of 0 and of one field, two writes back to back, a write in flight at a core reset and one cut off by a fabric reset, a read right after a clearing write, reads and writes of the other core registers with the new zero write data of reads, and the clear's place before the response in every interleaving of the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 7 23 22 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Testbench run or check
+     - State
+   * - 3.1 A write taken just after a short core reset clears during the clear
+     - ``core_rst_n`` is low for 0.5 ns, and an ERRORS write of 0xFFFF_FFFF has its address phase 3 ns later, while the fabric still sees core_ready high. It launches, the core captures it during its clear after reset, and ``cpl_dropped`` falls from 7 to 1 although the write ends with ERROR. A JOB write in the same window survives the job-table clear in release 1.1 too.
+     - minor
+     - The core arms its request capture only while core_ready is high, so a request that the fabric launched before it saw core_ready fall is never served. The fabric ends it with ERROR within three fabric cycles.
+     - ``errors_clear`` (40 core resets of 0.3 to 0.8 ns, each 0.25 to 4.15 ns ahead of an ERRORS write, with a completion on every core cycle). It fails with 18 errors on the patch without the fix
+     - closed
+   * - 3.2 A core reset pulse without a core clock edge
+     - ``core_rst_n`` is low for less than one ``core_clk`` period and spans no rising edge. ``req_ready`` falls with it and rises again at its release, so the block accepts a request at the next edge before the clear after reset starts, and its verdict was not seen in one trial. Releases 1.0 and 1.1 behave the same way.
+     - minor
+     - None in the RTL, because the core's reset is released through a synchroniser on ``core_clk`` and cannot act without an edge. The specification now requires ``core_rst_n`` to stay low across at least two rising edges of ``core_clk`` (Resets, Core reset).
+     - ``errors_clear`` keeps every pulse across a core edge. A shorter pulse is outside the specification and is not tested
+     - closed by the specification
+   * - 3.3 ERROR follows the synchronised core_ready, not STATUS.core_ready
+     - STATUS.core_ready also waits four fabric cycles after a fabric reset (``settle_count``), while ERROR is decided on the synchronised level alone, so a core access in those cycles waits rather than ending with ERROR, against the register map's sentence. Fabric reset allows the wait.
+     - minor
+     - None in the RTL. The wording is left as it stands in release 1.1 and is listed here, since it holds for every core register and not only ERRORS.
+     - ``fabric_reset`` (an AHB write in the first cycle after the release waits and completes)
+     - open (wording)

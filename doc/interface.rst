@@ -306,7 +306,7 @@ Resets
 Core reset
 ----------
 
-``core_rst_n`` is asserted asynchronously and released through a two-stage synchroniser. While it is asserted ``req_ready``, ``vrd_valid`` and ``evt_valid`` are low. Requests accepted before the reset get no verdict, and an event not yet transferred is lost. After the release the core clears the job table (every job disabled) and the counts in 256 cycles, with ``req_ready`` low, and then raises core_ready. The region cache, the miss queue, the walks, the deregistration sequencer, the error counts and the event sequence number start empty or at zero. Apart from a core reset, only an ERRORS write clears the error counts. The nodes keep their contents. Completions that arrive during the clear are dropped and counted in ERRORS.cpl_dropped. The DMA engine must drain or discard its outstanding accesses when the core is reset alone, since their completions would otherwise skew the counts.
+``core_rst_n`` is asserted asynchronously and released through a two-stage synchroniser. It must stay low across at least two rising edges of ``core_clk``, since the core sees a shorter pulse only through the handshake outputs. While it is asserted ``req_ready``, ``vrd_valid`` and ``evt_valid`` are low. Requests accepted before the reset get no verdict, and an event not yet transferred is lost. After the release the core clears the job table (every job disabled) and the counts in 256 cycles, with ``req_ready`` low, and then raises core_ready. The region cache, the miss queue, the walks, the deregistration sequencer, the error counts and the event sequence number start empty or at zero. Apart from a core reset, only an ERRORS write clears the error counts. The nodes keep their contents. Completions that arrive during the clear are dropped and counted in ERRORS.cpl_dropped. The DMA engine must drain or discard its outstanding accesses when the core is reset alone, since their completions would otherwise skew the counts.
 
 The fabric side sees core_ready fall within a few fabric cycles. Every AHB access that needs the core then ends with ERROR, including one in flight, until core_ready is seen high again.
 
