@@ -500,3 +500,31 @@ The remaining targets are checked on the layout. Sign-off checks timing in both 
      - a four-state simulation (Icarus) of the netlist with no unknown control output after reset
 
 Measured figures, and which of these checks have been run, are kept with the run records and the README. This chapter gives only the targets and the estimates.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 is release 1.1 with ERRORS writable (Interface and programming, ERRORS), made as a functional ECO on release 1.1's final database. Release 1.1's RTL, testbench and flow stay as they are, and ``make signoff`` still builds its database. The change is held as patches to the RTL, the reference model and the testbench, which ``make`` applies to a copy of the sources. The patched testbench runs ``hits`` and ``miss_latency`` as one run (``+test=hits,miss_latency``, each from a full reset), since sign-off takes at most twelve runs, and adds ``errors_clear``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``errors_clear``
+     - ERRORS writes of the value read, of one field, of 0 and back to back, clears while walk errors keep arriving with each read held between the increments counted from the response and from the address phase, a clear of a saturated count, writes during the clear after a core reset and in flight at a core reset, a clear while a deregistration waits, and 40 short core resets just ahead of a write
+
+The ECO copies the new fan-in cones of the registers whose next-state logic changed into the database, removes the cells that then drive nothing, places the new cells beside their pins with every other cell locked, and routes only the nets whose pins changed. Its own sign-off configuration holds the block's limits, compares the result with release 1.1's final database (``[frozen]``: ports, pins, pin order, outline, clock tree and the placement of every cell the change does not touch) and sets goals on the frozen figures from the size of the change.
+
+The synthesised patched RTL differs from release 1.1's in 83 register inputs: ``core_write_data`` (32, zero for reads), ``walk_errors`` and ``cpl_dropped`` (16 each, the clear), ``pending_address`` and ``pending_operation`` (16, which now also capture on an ERRORS write), ``armed``, ``ahb_hresp`` and ``core_wait``. Three registers are new: ``pending_write``, ``walk_errors_clear`` and ``cpl_dropped_clear``. Their cones need 229 cells beyond what the database already has, and those cones replace old cones of at most the same size. The goals follow from that:
+
+============================= ======== ===================================================================================
+Figure                        Goal     Derivation
+============================= ======== ===================================================================================
+``cells_added``               350      229 cone cells and 3 registers, with half as many again for ties and repair buffers
+``cells_removed``             250      the old cones of the 83 rewired inputs, no larger than the new ones
+``cells_resized``             20       none intended; room for repair of the changed paths
+``cells_moved``               0        every cell of the start is locked while the new cells are legalised
+``nets_rerouted``             1,000    about two nets for each new cell, the 83 old input nets and the scan hops, doubled
+============================= ======== ===================================================================================

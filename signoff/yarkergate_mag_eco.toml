@@ -132,3 +132,25 @@ max = 3.0
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# the ECO's own targets on the frozen figures, derived from the size of the change in the specification
+# (Release 1.2 ECO)
+[[goal]]
+figure = "cells_added"
+max = 350
+
+[[goal]]
+figure = "cells_removed"
+max = 250
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
