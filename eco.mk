@@ -81,6 +81,7 @@ $(eco_results)/6_final.gds: $(eco_results)/6_final.odb
 eco-signoff: $(eco_results)/6_final.gds $(eco_synth)/1_synth.v signoff-views
 	@status=0; \
 	signoff run $(ECO_CONFIG) -D eco=$(ECO_OUT) -j 8 --out $(ECO_OUT)/signoff/full || status=1; \
+	python3 eco/frozen_except.py --check $(eco_out)/reports/frozen_changes.txt || status=1; \
 	FLOW_OUT=$(eco_out) scripts/scan_flush.py --db $(eco_results)/6_final.odb || status=1; \
 	$(MAKE) own-checks FINAL_DB=$(eco_results)/6_final.odb FINAL_NETLIST=$(eco_results)/6_final.v \
 	  FINAL_SPEF=$(eco_results)/6_final.spef CHECKS_OUT=$(ECO_OUT)/checks || status=1; \
@@ -91,10 +92,19 @@ eco-signoff: $(eco_results)/6_final.gds $(eco_synth)/1_synth.v signoff-views
 	cat $(eco_out)/logs/stage_times.txt; \
 	exit $$status
 
+# each bad input must be refused with the message on its first line
+.PHONY: eco-cases
+eco-cases:
+	@expected=$$(sed -n '1s/^# expect: //p' tests/cases/eco/frozen_changes_one_short.txt); \
+	if python3 eco/frozen_except.py --check tests/cases/eco/frozen_changes_one_short.txt > $(eco_out)/frozen_case.log 2>&1; then \
+	  echo "MISS frozen_changes_one_short.txt: passed"; exit 1; \
+	fi; \
+	grep -q "FAIL: $$expected" $(eco_out)/frozen_case.log || { echo "MISS frozen_changes_one_short.txt: $$(cat $(eco_out)/frozen_case.log)"; exit 1; }; \
+	echo "ok   frozen_changes_one_short.txt: $$(cat $(eco_out)/frozen_case.log)"
+
 # release 1.1's whole sign-off and then the ECO's, each status kept
 .PHONY: release-1.2
 release-1.2:
-	@status=0; \
-	$(MAKE) signoff; signoff_status=$$?; echo "make signoff exit status $$signoff_status"; \
+	@$(MAKE) signoff; signoff_status=$$?; echo "make signoff exit status $$signoff_status"; \
 	$(MAKE) eco-signoff; eco_status=$$?; echo "make eco-signoff exit status $$eco_status"; \
 	[ $$signoff_status -eq 0 ] && [ $$eco_status -eq 0 ]

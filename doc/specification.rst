@@ -517,12 +517,12 @@ Release 1.2 is release 1.1 with ERRORS writable (Interface and programming, ERRO
 
 The ECO copies the new fan-in cones of the registers whose next-state logic changed into the database, removes the cells that then drive nothing, places the new cells beside their pins with every other cell locked, and routes only the nets whose pins changed. Its own sign-off configuration holds the block's limits, compares the result with release 1.1's final database (``[frozen]``: ports, pins, pin order, outline, clock tree and the placement of every cell the change does not touch) and sets goals on the frozen figures from the size of the change.
 
-The synthesised patched RTL differs from release 1.1's in 83 register inputs: ``core_write_data`` (32, zero for reads), ``walk_errors`` and ``cpl_dropped`` (16 each, the clear), ``pending_address`` and ``pending_operation`` (16, which now also capture on an ERRORS write), ``armed``, ``ahb_hresp`` and ``core_wait``. Three registers are new: ``pending_write``, ``walk_errors_clear`` and ``cpl_dropped_clear``. Their cones need 229 cells beyond what the database already has, and those cones replace old cones of at most the same size. The goals follow from that:
+The synthesised patched RTL differs from release 1.1's in 83 register inputs: ``core_write_data`` (32, zero for reads), ``walk_errors`` and ``cpl_dropped`` (16 each, the clear), ``pending_address`` and ``pending_operation`` (16, which now also capture on an ERRORS write), ``armed``, ``ahb_hresp`` and ``core_wait``. Three registers are new: ``pending_write``, ``walk_errors_clear`` and ``cpl_dropped_clear``. Their cones need 256 cells beyond what the database already has, synthesis buffers included, and those cones replace old cones of at most the same size. The goals follow from that:
 
 ============================= ======== ===================================================================================
 Figure                        Goal     Derivation
 ============================= ======== ===================================================================================
-``cells_added``               350      229 cone cells and 3 registers, with half as many again for ties and repair buffers
+``cells_added``               350      256 cone cells and 3 registers, with a third again for ties and repair buffers
 ``cells_removed``             250      the old cones of the 83 rewired inputs, no larger than the new ones
 ``cells_resized``             20       none intended; room for repair of the changed paths
 ``cells_moved``               0        every cell of the start is locked while the new cells are legalised
