@@ -74,13 +74,14 @@ $(eco_results)/6_final.gds: $(eco_results)/6_final.odb
 	  do-gds ASAP7_USE_VT="LVT SLVT"
 	test -s $@
 
-# release 1.1 with ERRORS writable: the whole sign-off of the ECO's configuration, then the project's own
+# release 1.1 with ERRORS writable: the whole sign-off of the ECO's configuration (ECO_RECORD=1 writes its
+# figures into runs/signoff.csv, for a run whose figures have not been recorded yet), then the project's own
 # checks, the IR drop at 1.25 times the power, the pin order and the hand-off views on the ECO's database;
 # each runs whatever the others give, and the target fails if any failed
 .PHONY: eco-signoff
 eco-signoff: $(eco_results)/6_final.gds $(eco_synth)/1_synth.v signoff-views
 	@status=0; \
-	signoff run $(ECO_CONFIG) -D eco=$(ECO_OUT) -j 8 --out $(ECO_OUT)/signoff/full || status=1; \
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_OUT) -j 8 $(if $(ECO_RECORD),--record) --out $(ECO_OUT)/signoff/full || status=1; \
 	python3 eco/frozen_except.py --check $(eco_out)/reports/frozen_changes.txt || status=1; \
 	FLOW_OUT=$(eco_out) scripts/scan_flush.py --db $(eco_results)/6_final.odb || status=1; \
 	$(MAKE) own-checks FINAL_DB=$(eco_results)/6_final.odb FINAL_NETLIST=$(eco_results)/6_final.v \
@@ -91,6 +92,14 @@ eco-signoff: $(eco_results)/6_final.gds $(eco_synth)/1_synth.v signoff-views
 	$(MAKE) views FLOW_OUT=$(ECO_OUT) SIGNOFF_OUT=$(ECO_OUT)/signoff VIEWS_OUT=$(ECO_OUT)/views || status=1; \
 	cat $(eco_out)/logs/stage_times.txt; \
 	exit $$status
+
+# the ECO's rows of runs/signoff.csv, which its record check reads, from its last whole sign-off run;
+# the block's own rows stay as they are
+.PHONY: eco-record
+eco-record:
+	scripts/record_figures.py $(ECO_OUT)/signoff/full/report.json $(eco_out)/record.csv
+	{ grep -v '^yarkergate_mag_eco,' runs/signoff.csv; tail -n +2 $(eco_out)/record.csv; } > $(eco_out)/signoff.csv
+	cp $(eco_out)/signoff.csv runs/signoff.csv
 
 # each bad input must be refused with the message on its first line
 .PHONY: eco-cases

@@ -420,9 +420,11 @@ puts "eco: [llength $reroute] nets changed, wires of $destroyed taken off"
 check_guides $block
 
 # Where the router stops on DRT-1231 (a pin with no access point in its window) on a net that was not
-# touched, that cell's nets lose their wires too and routing starts again. If the changed nets still cannot
-# be routed clean after three such rounds, every signal net is routed again from its global route, as
-# release 1.1's ECO stage does.
+# touched, that cell's nets lose their wires too and routing starts again. Where it ends with violations,
+# the nets that they name lose their wires and it routes again: with the other wires kept it cannot move
+# them (trial eco-15e stayed at 350 from its fourth iteration to its tenth). If the changed nets still
+# cannot be routed clean after that, every signal net is routed again from its global route, as release
+# 1.1's ECO stage does.
 set own_log [file readlink /proc/self/fd/1]
 if {![file isfile $own_log]} {
   puts "eco FAIL: the stage reads its own log for DRT-1231, but its output goes to $own_log"
@@ -437,6 +439,19 @@ proc violations {report} {
   close $handle
   return $count
 }
+proc violation_nets {report} {
+  set handle [open $report r]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  set nets {}
+  foreach name $names {
+    set net [$::block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 proc route_everything {} {
   set count 0
   foreach net [$::block getNets] {
@@ -446,12 +461,14 @@ proc route_everything {} {
   set ::reroute_mode all
 }
 set reroute_mode changed
+set freed_rounds 0
 for {set attempt 1} {1} {incr attempt} {
   set log_start [file size $own_log]
   set route_start [clock seconds]
   file delete $out/reports/eco_drc.rpt
-  # a partial route that is not clean in ten iterations does not converge (trial eco-14a: 3,452 left after 20)
-  set iterations [expr {$reroute_mode eq "changed" ? 10 : 20}]
+  # a partial route that is not clean in eight iterations does not converge (trial eco-14a: 3,452 left after
+  # 20; eco-15e: 350 from the fourth on)
+  set iterations [expr {$reroute_mode eq "changed" ? 8 : 20}]
   set failed [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $iterations -verbose 1} message]
   set seconds [expr {[clock seconds] - $route_start}]
   if {!$failed} {
@@ -463,6 +480,17 @@ for {set attempt 1} {1} {incr attempt} {
     if {$reroute_mode eq "all"} {
       puts "eco FAIL: $left router violations left after routing every net"
       exit 1
+    }
+    if {$freed_rounds < 2} {
+      incr freed_rounds
+      set more 0
+      foreach net [violation_nets $out/reports/eco_drc.rpt] {
+        incr more [take_off_wire $net]
+      }
+      puts "eco: wires of $more nets that the violations name taken off, routing again"
+      if {$more} {
+        continue
+      }
     }
     route_everything
     continue
