@@ -117,3 +117,10 @@ release-1.2:
 	@$(MAKE) signoff; signoff_status=$$?; echo "make signoff exit status $$signoff_status"; \
 	$(MAKE) eco-signoff; eco_status=$$?; echo "make eco-signoff exit status $$eco_status"; \
 	[ $$signoff_status -eq 0 ] && [ $$eco_status -eq 0 ]
+
+# the routed block after the ECO, committed in runs/
+.PHONY: eco-picture
+eco-picture: $(eco_results)/6_final.odb
+	mkdir -p $(eco_out)/logs
+	DB=$< DEF=$(eco_out)/final_cells.def openroad -exit -no_init scripts/write_def.tcl > $(eco_out)/logs/write_def_final.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def=$(eco_out)/final_cells.def -rd png=runs/routed_eco.png

@@ -8,11 +8,21 @@ The routed block of run `route-12` (commit `e6300e4`, drawn from its final datab
 
 ## Targets and measured results
 
+**Release 1.1 stays the release: release 1.2 (release 1.1 with ERRORS writable, as a functional ECO on release 1.1's final database) is not signed off.** The ECO's logic is complete and passes sign-off's equivalence, structure, crossings and frozen checks on its placed database (trial eco-15d), and the bench, mutants and coverage on the patched sources, but its detailed routing of only the changed nets ends with 350 router violations among the new nets and their old neighbours in every attempt (trials eco-15e and the release run's ECO, with DRT-1231 rounds and with the wires of the nets that the violations name taken off twice), so the script routes every net again, which the goal on rerouted nets (1,000) cannot meet. The ECO configuration's sign-off and own checks had not ended when these records were written (Release 1.2: writable ERRORS as a functional ECO, in `runs/`).
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | `0fd4982` | `route-9` (make signoff of `c4c5ca3`) | SIGNOFF PASS; the own clock-tree check failed |
+| 1.1 | `e6300e4` | `route-12`; again in `route-13` (commit `4320349`, the same flow files) | SIGNOFF PASS with 29 checks, 0 of 8 own checks failed, `signoff run --release` passes; `make signoff` exits with status 0 |
+| 1.2 (ECO) | `d37f357` | `eco-15` in route-13's clone | not signed off: partial routing of the changed nets ends with 350 violations |
+
+Releases are named by their commits; the repository holds no tags.
+
 **Release 1.1 is signed off: run `route-12`, one uninterrupted `make signoff` of commit `e6300e4` in a fresh clone with an empty HOME, gives SIGNOFF PASS in its whole `signoff run`, every one of the block's own checks passes, and `make signoff` exits with status 0** (Status). It ran from synthesis through the GDS, the whole `signoff run`, the own checks, the scaled IR drop, the pin order and the hand-off views in 2 h 46 min (Clean-checkout runs, Run route-12, in `runs/`). Commit `e6300e4` has the flow, script and RTL files of commit `eda3533`, whose run `route-10` stopped after its final stage when the machine's session ended and was finished in its clone as run `route-10b`; route-12 gives every figure of route-10b, and `runs/signoff.csv` written from either report is the same file. Its whole `signoff run` in modes `func` and `shift` at SS, TT and FF passes 29 checks, among them slack (setup and hold at every corner in both modes), clocks (port skew), electrical (transition and capacitance), routing, DRC, LVS, equivalence, gate-level simulation, crossings, power, static IR drop and the record of the figures, with lock, frozen, antenna, levels and faults not applicable (lock because a clone outside the project's checkout has no source of the locked limits to compare; `signoff run --only lock` in the checkout passes 2 of 2 at `e4ea4f0`):
 
     SIGNOFF PASS yarkergate_mag: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-`signoff run --release` on route-12's databases at commit `e6300e4` also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.1 (tag `v1.1`) is commit `e6300e4`. After it, the ECO stage's script gains an option that is off by default (`FLOW_ECO_REROUTE=changed`, trial eco-14a); with the default it runs the same commands in the same order as release 1.1's, and no whole `make signoff` of a later commit has been run. Release 1.0 (tag `v1.0`, commit `0fd4982`, run `route-9`) can still be rebuilt from its commit with `make signoff`; it passed `signoff run` but failed the own clock-tree check. Against it, release 1.1's tree stage gives every far clock gate and the fabric crossing's capture gate an early clock of its own through tap chains, balances the gated branches by whole buffers, raises the fabric clock to its latest branch, and the global-route repair keeps a 15 ps setup margin (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); the table of release 1.0 against route-10b, whose figures route-12 repeats, is in Clean-checkout runs, Run route-10 and its completion, route-10b.
+`signoff run --release` on route-12's databases at commit `e6300e4` also gives SIGNOFF PASS with the release bars (report `release: true`). Release 1.1 is commit `e6300e4`. After it, the ECO stage's script gains an option that is off by default (`FLOW_ECO_REROUTE=changed`, trial eco-14a), and release 1.2's files are added beside release 1.1's. Run `route-13`, one uninterrupted `make signoff` of commit `4320349` in a fresh clone with an empty HOME (2 h 43 min, exit status 0 captured in its log), gives SIGNOFF PASS with 29 checks, 0 of 8 own checks failing, and route-12's figures: its tree-stage database and final DEF equal route-12's byte for byte, and `runs/signoff.csv` written from its report is the committed file. Release 1.0 (commit `0fd4982`, run `route-9`) can still be rebuilt from its commit with `make signoff`; it passed `signoff run` but failed the own clock-tree check. Against it, release 1.1's tree stage gives every far clock gate and the fabric crossing's capture gate an early clock of its own through tap chains, balances the gated branches by whole buffers, raises the fabric clock to its latest branch, and the global-route repair keeps a 15 ps setup margin (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); the table of release 1.0 against route-10b, whose figures route-12 repeats, is in Clean-checkout runs, Run route-10 and its completion, route-10b.
 
 Of route-12's own checks, the netlist simulation, the port-register check at SS, TT and FF, the clock-tree check at SS, TT and FF and the cell check pass (0 of 8 failed), and so do the scaled IR drop, the pin order and the hand-off views.
 
@@ -62,6 +72,8 @@ Closed:
 Open:
 - Setup at SS is met by 1.3 ps, and only after the VT stage's second session (five launch clock buffers and two registers to SLVT took it from -27.3 ps). The loss from the global-route estimate to the extracted layout grew to 41.6 ps with the new tree and the 15 ps repair margin (route-9: 29.5 ps without the margin; margin-12a: 25.0 ps with it on release 1.0's tree): the worst paths end at bank 0's compare-unit outcome registers, whose gate takes its clock through four taps from the port net; that clock came 18 ps earlier on the extracted wires than on the estimate, and a feed from the port shares no clock path with the free tree, so pessimism removal gives nothing on those paths (Clean-checkout runs, Run route-10 and its completion, route-10b). The ECO stage still routes every signal net again (5,121 s in route-10), (2,579 s in route-12): rerouting only the changed nets stopped on DRT-1231 in route-4, and in trial eco-14a (the off-by-default `FLOW_ECO_REROUTE=changed`, which frees the named pin's cell and routes again) it took 3,675 s and left 3,452 router violations (ECO stage: routing only the changed nets, in `runs/`).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
+- The tree stage still carries the options of its failed trials, off by default (`FLOW_GATE_COPY`, `FLOW_WIDE_GATES`, `FLOW_GATE_SPOKES`, `FLOW_GATE_HANG` and others), and positional parameter strings. They stay because release 1.1's scripts are frozen.
+- Design review finding 3.3: ERROR follows the synchronised core_ready, which can lead STATUS.core_ready by four fabric cycles after a fabric reset; the register map's wording is left as it stands.
 
 ## Building and testing
 
@@ -88,6 +100,11 @@ Tools, all installed on the build machine: the `signoff` command (the project's 
 | `make views`, `make views-cases` | the hand-off views of the final database in `build/views/handoff` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC), held to each other, and the check's bad inputs |
 | `make pin-order`, `make pin-order-cases` | the pins of the final DEF held to `flow/pin_order.cfg`, with the pin table of the integration notes written again, and the check's bad inputs |
 | `make sram-views`, `make sram-views-cases` | the SRAM Liberty views that sign-off reads, without the kit's placeholder clock energy, and their generator's bad inputs |
+| `make eco-sources`, `make eco-bench` | the copy of the sources under `build/eco/src` with the patches in `eco/` applied, and the bench on it |
+| `make eco-synth`, `make eco-edits`, `make eco-route`, `make eco-final`, `make eco-gds` | release 1.2's functional ECO: the patched copy synthesised with release 1.1's settings, the changed registers and their new cones (`eco/changed_cones.py`), the ECO on release 1.1's final database (`eco/functional_eco.tcl`), release 1.1's final stage on it, and its GDS |
+| `make eco-signoff` | the ECO and then the whole `signoff run` of `signoff/yarkergate_mag_eco.toml`, the frozen table's exceptions against the run, and every own check, the scaled IR drop, the pin order and the hand-off views on the ECO's database; it builds release 1.1's database first where it is absent |
+| `make release-1.2` | `make signoff` and then `make eco-signoff`, with each exit status printed |
+| `make eco-cases`, `make eco-picture`, `make eco-record` | the frozen exceptions' check against a bad input, `runs/routed_eco.png`, and the ECO's rows of `runs/signoff.csv` |
 | `make coverage` | `signoff run --only coverage` |
 | `make model` | the Murphi models (about ten minutes) |
 | `make unit` | the unit benches of the RTL |
@@ -103,7 +120,8 @@ Tools, all installed on the build machine: the `signoff` command (the project's 
 | `model/` | the Murphi models |
 | `flow/` | constraints by mode, ORFS settings, pin order and the stage scripts |
 | `scripts/` | the project's own checks (floorplan, scan flush, netlist reset simulation, port-register clocks, clock tree, cells, scaled IR drop, pin order, hand-off views), the SRAM view generator, the hand-off view writers, the power estimate and the layout picture |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `signoff/` | the sign-off configurations of release 1.1 and of the release 1.2 ECO, and the specification's locked limits |
+| `eco/` | release 1.2's change as patches to the RTL, the reference model and the testbench, and the ECO's scripts |
 | `doc/` | the reference manual: interface and programming, unit interfaces, specification, integration notes, power, models, design review |
 | `runs/` | the run table, run records and the layout picture |
 | `tests/` | unit benches, the power simulation wrapper, and the bad inputs of every own check |
