@@ -74,7 +74,7 @@ Run route-13 is ``make signoff`` in a fresh clone of commit ``4320349`` under ``
 
 Commit ``4320349`` holds release 1.1's RTL, flow and scripts unchanged, with the ECO's patches, configuration and documents added. Its tree-stage database and final DEF equal route-12's byte for byte, every stage's slack lines equal route-12's, and ``runs/signoff.csv`` written from its report is the committed file. Stage times (s): synthesis to scan 147, global 135, detail 25, stitch 32, flatten 8, cts 322, cts_repair 315, global_route 774, detail_route 2,299, eco_extract 138, eco_route 2,540, eco_clock 144, eco_vt 409, final 172.
 
-The clone was then fast-forwarded to commit ``d37f357``, which changes none of the files that ``make signoff`` reads (``git diff --name-only`` lists only ``doc/specification.rst``, ``eco.mk``, ``eco/`` and the ECO's configuration and bad input), and ``make eco-signoff ECO_RECORD=1`` started there at 03:18:41 UTC as run eco-15, in the same environment. Release 1.1's database was taken as it stood. The ECO gave eco-15e's edits (259 cells added with the 3 registers, 111 removed, 573 changed nets), stopped twice on DRT-1231 on the same two pins, and its partial routing ended with the same 350 violations after its third pass (1,158 s) and again after the wires of the 243 nets that they name were taken off (1,135 s). That last report holds the same lines as eco-15e's, so the router laid those nets along the same routes again. A second such round and then the reroute of every net followed; neither had ended, nor had the ECO configuration's ``signoff run`` and own checks, when these records were written.
+The clone was then fast-forwarded to commit ``d37f357``, which changes none of the files that ``make signoff`` reads (``git diff --name-only`` lists only ``doc/specification.rst``, ``eco.mk``, ``eco/`` and the ECO's configuration and bad input), and ``make eco-signoff ECO_RECORD=1`` started there at 03:18:41 UTC as run eco-15, in the same environment. Release 1.1's database was taken as it stood. The ECO gave eco-15e's edits (259 cells added with the 3 registers, 111 removed, 573 changed nets), stopped twice on DRT-1231 on the same two pins, and its partial routing ended with the same 350 violations after its third pass (1,158 s) and again after the wires of the 243 nets that they name were taken off (1,135 s). That last report holds the same lines as eco-15e's, so the router laid those nets along the same routes again. A second such round gave the same 350 violations again (1,093 s), and at about 04:36 UTC the script took the wires off every signal net (55,207) and routed them again from their global routes, as release 1.1's ECO stage does. That reroute had not ended, nor had the ECO configuration's ``signoff run`` and own checks, when these records were written.
 
 Reading: the violations lie where the new cones meet dense old wiring, at the AHB data inputs in the north-west (M2 and M3 shorts between the input nets and the new gates' nets) and on M5 near the west edge, where the crossing's nets pass clock leaf nets. Taking off only the nets that the router names gives it no more room, since their neighbours' wires stay. The next candidates are a new global route of the changed nets with the congested edges raised, and wires taken off in a window around each violation rather than on its two nets; neither was tried.
 
