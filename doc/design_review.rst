@@ -53,7 +53,7 @@ The architecture was reviewed before design work by working concrete cases throu
    * - 1.7 A completion without a grant skews a region's counts for good
      - Region 9 has three puts outstanding when the core alone is reset, and their completions arrive after the clear, so the completed count is three ahead of the issued count. A later deregistration of region 9, registered again, posts its event while three accesses are still outstanding.
      - serious
-     - Completions during the reset and the clear are dropped and counted as errors, a registration clears the region's counts (a commit with ``new_region``, see 2.1), and the integration notes require the DMA engine to drain or discard its accesses when the core alone is reset.
+     - Completions during the clear are dropped and counted as errors (those while ``core_rst_n`` is low and at the first two edges after its release are dropped uncounted), a registration clears the region's counts (a commit with ``new_region``, see 2.1), and the integration notes require the DMA engine to drain or discard its accesses when the core alone is reset.
      - ``counts`` (completions without grants after a core reset) and ``core_reset``
      - closed. The DMA engine's drain is a rule of the integration notes, which the block cannot check
    * - 1.8 Miss throughput at twelve levels
@@ -189,6 +189,6 @@ The change that makes ERRORS writable (Interface and programming, ERRORS) was re
    * - 3.3 ERROR follows the synchronised core_ready, not STATUS.core_ready
      - STATUS.core_ready also waits four fabric cycles after a fabric reset (``settle_count``), while ERROR is decided on the synchronised level alone, so a core access in those cycles waits rather than ending with ERROR, against the register map's sentence. Fabric reset allows the wait.
      - minor
-     - None in the RTL. The wording is left as it stands in release 1.1 and is listed here, since it holds for every core register and not only ERRORS.
+     - None in the RTL. The register map ties ERROR and the clearing of CONTROL.hold to the core's reset and clear as the fabric side sees them, and STATUS.core_ready says that it also reads 0 for the first four fabric cycles after ``ahb_hresetn`` is released, while a core access waits (Interface and programming, Register map and STATUS, CONTROL, ERRORS, CONFIG). The wording covers every core register, not only ERRORS.
      - ``fabric_reset`` (an AHB write in the first cycle after the release waits and completes)
-     - open (wording)
+     - closed by the specification

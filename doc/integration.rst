@@ -142,7 +142,7 @@ The budgets count from the mean arrival of the clock at the block's registers, n
 Clocks
 ======
 
-``core_clk`` and ``ahb_hclk`` are asynchronous, and the block needs no phase or frequency relation between them. It bounds its own crossings, so chip-level timing declares the two clocks asynchronous. The uncertainties below must cover the jitter of the chip's clocks.
+``core_clk`` and ``ahb_hclk`` are asynchronous, with no phase relation between them, but ``core_clk`` must run at least 1.5 times as fast as ``ahb_hclk``. The wait of the fabric side after a fabric reset is sized for that ratio (Design specification, Resets). The block bounds its own crossings, so chip-level timing declares the two clocks asynchronous. The uncertainties below must cover the jitter of the chip's clocks.
 
 ============ ====== ============ ==================== ===================
 Clock        Mode   Period (ns)  Setup uncertainty    Hold uncertainty
@@ -177,6 +177,8 @@ Each clock domain can be reset alone, in mid-traffic, while the other runs. Ther
 
 ``core_rst_n`` can be asserted and released at any time. It is asserted asynchronously and released through the block's own synchroniser. ``core_clk`` must run through the release and the 256-cycle clear that follows. The outcome of each reset alone is given in Interface and programming, Resets.
 
+``ahb_hclk`` may stop while ``ahb_hresetn`` is high and no AHB transfer is in progress. ``core_clk`` may stop while ``core_rst_n`` is low, once the two edges that the reset needs have passed.
+
 The receive pipeline must not wait for the verdict of a request accepted before a core reset, since none will come. It can offer the request again once ``req_ready`` rises.
 
 DMA engine
@@ -201,7 +203,7 @@ The DMA engine sits on the south edge and has two duties towards the block: it r
 
 The DMA engine must never report a completion for a denied verdict, for an access that it did not make, or twice for one access, and must never change the region index of a verdict. A completion too many puts the region's completed count ahead of its issued count, so a later deregistration of that region can post its event while an access is still outstanding. A missing completion keeps that deregistration waiting until firmware aborts it.
 
-When the core is reset alone, draining means that every granted access has finished and its completion has been reported before ``core_rst_n`` is asserted. Discarding means that no completion is reported for an access granted before the reset. The block drops and counts completions that arrive during the reset and the 256-cycle clear that follows, but a completion of an older access that arrives after the clear is counted like any other, with the effect of a completion too many. An event not yet transferred when the core is reset is lost.
+When the core is reset alone, draining means that every granted access has finished and its completion has been reported before ``core_rst_n`` is asserted. Discarding means that no completion is reported for an access granted before the reset. Completions that arrive while ``core_rst_n`` is low, or at the first two ``core_clk`` edges after its release, are dropped uncounted. Those during the 256-cycle clear are dropped and counted in ERRORS.cpl_dropped. A completion of an older access that arrives after the clear is counted like any other, with the effect of a completion too many. An event not yet transferred when the core is reset is lost.
 
 A fabric reset alone asks nothing of the DMA engine.
 
@@ -232,6 +234,8 @@ Firmware must keep to these rules. Each is given in full in the section of Inter
      - STATUS, CONTROL, ERRORS, CONFIG
    * - Keep the regions of a job from overlapping.
      - Verdict rules
+   * - Keep each node in the tree of one job, so that no two job-table entries lead to the same node.
+     - Node
    * - Remove a changed region from the cache with a deregistration or a JOB write, since node writes do not update cached copies.
      - Where requests meet
    * - After a core reset, wait for STATUS.core_ready and write the job table again. The nodes keep their contents.

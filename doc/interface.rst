@@ -154,7 +154,7 @@ Data structures
 Node
 ----
 
-A node is one 128-bit word. Node n describes region n of its job, and the node index is the region index.
+A node is one 128-bit word. Node n describes region n of its job, and the node index is the region index. Each node belongs to the tree of one job, and no two job-table entries may lead to the same node.
 
 ========= ======================================================== ================================================
 Bits      Field                                                    Meaning
@@ -221,12 +221,12 @@ Address           Register       Access Meaning
 0xA01C            ID             R              0x4D41_4701
 ================= ============== ============== ===========================================
 
-Any other address, a write to a read-only register, a read of a write-only register, and any access to a core register (NODE, JOB, COUNT, DEREG_COMMAND, DEREG_ABORT, ERRORS) while STATUS.core_ready is 0 end with ERROR. So does a core access in flight when the core is reset.
+Any other address, a write to a read-only register, a read of a write-only register, and any access to a core register (NODE, JOB, COUNT, DEREG_COMMAND, DEREG_ABORT, ERRORS) while the core is in reset or in its clear, as seen on the fabric side at most three fabric cycles late, end with ERROR. So does a core access in flight when the core is reset.
 
 NODE
 ----
 
-Writes to words 0 to 2 are staged on the fabric side with the node number and a mask of the staged words. A write to word 0, 1 or 2 of another node than the staged one starts a new staging. A write to word 3 commits the node as one SRAM write of the staged words 0 to 2 and the written word 3, provided that words 0 to 2 were all staged for this node. Otherwise it ends with ERROR and writes nothing. Either way the staging is then empty. A read of any word reads the node from its bank.
+Writes to words 0 to 2 are staged on the fabric side with the node number and a mask of the staged words. A write to word 0, 1 or 2 of another node than the staged one starts a new staging. A write to word 3 commits the node as one SRAM write of the staged words 0 to 2 and the written word 3, provided that words 0 to 2 were all staged for this node. Otherwise it ends with ERROR and writes nothing. Either way a well-formed write to word 3 empties the staging. Any other NODE write that ends with ERROR (a wrong size or alignment, or the core in reset or in its clear) leaves the staging unchanged, and a core reset leaves the staging as it is. Requests accepted after a commit's response search the new node. A read of any word reads the node from its bank.
 
 A commit with ``new_region`` (bit 127) set also clears the region's issued and completed counts before the response. It is used only to register a region in a node that has no access outstanding. A commit that only changes links (a parent's child pointer) leaves ``new_region`` at 0 and does not touch the counts.
 
@@ -259,6 +259,8 @@ Bits    Field  Meaning
 [23:16] job    its job
 ======= ====== ====================
 
+Other bits are ignored, and DEREG_ABORT ignores its data.
+
 Firmware first unlinks the node from its job's tree, and leaves the node itself untouched until the event. The command then:
 
 1. reads the node's bounds [C, D],
@@ -277,7 +279,7 @@ STATUS, CONTROL, ERRORS, CONFIG
 ======== ======= ============= =============================================================================================================
 Register Bits    Field         Meaning
 ======== ======= ============= =============================================================================================================
-STATUS   [0]     core_ready    the core is out of reset and its clear has ended
+STATUS   [0]     core_ready    the core is out of reset and its clear has ended. It also reads 0 for the first four fabric cycles after ``ahb_hresetn`` is released, while a core access waits instead of ending with ERROR
 STATUS   [1]     dereg_busy    a deregistration command is in flight
 STATUS   [2]     hold          copy of CONTROL.hold
 STATUS   [3]     quiet         the core holds ``req_ready`` low for CONTROL.hold, and every accepted request has had its verdict transferred
@@ -287,18 +289,18 @@ ERRORS   [31:16] cpl_dropped   completions dropped during the clear, saturating;
 CONFIG   [7:0]   cache_entries value of ``CACHE_ENTRIES``
 ======== ======= ============= =============================================================================================================
 
-Unnamed bits read as 0. STATUS is synchronised from the core and may lag it by a few fabric cycles. CONTROL.hold is cleared by ``ahb_hresetn`` and whenever STATUS.core_ready is 0. Firmware sets it around a change of a live tree that needs several node writes (a rotation, for example), waits for STATUS.quiet, makes the writes and clears it, since a search between the writes could otherwise deny a registered region.
+Unnamed bits read as 0. STATUS shows the core's state as it was at most one ``core_clk`` cycle and three ``ahb_hclk`` cycles before the read's address phase. STATUS.quiet reads 0 in every read whose address phase comes within eight ``ahb_hclk`` cycles after that of a CONTROL write, and every bit may read 0 in the first four ``ahb_hclk`` cycles after ``ahb_hresetn`` is released. CONTROL.hold is cleared by ``ahb_hresetn`` and held at 0 while the core is in reset or in its clear, as seen on the fabric side at most three fabric cycles late. Firmware sets it around a change of a live tree that needs several node writes (a rotation, for example), waits for STATUS.quiet, makes the writes and clears it, since a search between the writes could otherwise deny a registered region.
 
 ERRORS
 ------
 
 ERRORS is writable from release 1.2 on. Release 1.1 and earlier answer a write to it with ERROR, and only a core reset clears its counts there.
 
-A write clears each count whose field in the written data is not 0 and leaves the other count as it is, so writing back the value just read clears exactly the counts that were read as not 0, and a write of 0 clears nothing. Like every core register, the write needs the core: it inserts wait states, and it ends with ERROR while STATUS.core_ready is 0 or when the core is reset while it is in flight. A write that ends with ERROR clears nothing, unless the core reset cut it off, which clears both counts anyway.
+A write clears each count whose field in the written data is not 0 and leaves the other count as it is, so writing back the value just read clears exactly the counts that were read as not 0, and a write of 0 clears nothing. Like every core register, the write needs the core: it inserts wait states, and it ends with ERROR while the core is in reset or in its clear (Register map) or when the core is reset while it is in flight. A write that ends with ERROR clears nothing, unless the core reset cut it off, which clears both counts anyway.
 
 The clear takes effect at one ``core_clk`` edge after the write's address phase and before its response. A count that increases at that same edge reads 1 after it, since the increment is kept. Increments at earlier edges are cleared, and increments at later edges count up from 0, saturating at 0xFFFF as before. A read of ERRORS whose address phase follows the write's response therefore returns the cleared count plus every later increment, and a read before it returns the count from before the clear. A second write right after the first is served once the first has ended, like any two AHB transfers.
 
-ERRORS.cpl_dropped only increases while the core clears after a reset, when STATUS.core_ready is 0 and every write to ERRORS ends with ERROR, so a clear of it never meets its increment.
+ERRORS.cpl_dropped only increases while the core clears after a reset, when every write to ERRORS ends with ERROR, so a clear of it never meets its increment.
 
 Resets
 ======
@@ -306,14 +308,14 @@ Resets
 Core reset
 ----------
 
-``core_rst_n`` is asserted asynchronously and released through a two-stage synchroniser. It must stay low across at least two rising edges of ``core_clk``, since the core sees a shorter pulse only through the handshake outputs. While it is asserted ``req_ready``, ``vrd_valid`` and ``evt_valid`` are low. Requests accepted before the reset get no verdict, and an event not yet transferred is lost. After the release the core clears the job table (every job disabled) and the counts in 256 cycles, with ``req_ready`` low, and then raises core_ready. The region cache, the miss queue, the walks, the deregistration sequencer, the error counts and the event sequence number start empty or at zero. Apart from a core reset, only an ERRORS write clears the error counts. The nodes keep their contents. Completions that arrive during the clear are dropped and counted in ERRORS.cpl_dropped. The DMA engine must drain or discard its outstanding accesses when the core is reset alone, since their completions would otherwise skew the counts.
+``core_rst_n`` is asserted asynchronously and released through a two-stage synchroniser. It must stay low across at least two rising edges of ``core_clk``, since the core sees a shorter pulse only through the handshake outputs. While it is asserted ``req_ready``, ``vrd_valid`` and ``evt_valid`` are low. Requests accepted before the reset get no verdict, and an event not yet transferred is lost. After the release the core clears the job table (every job disabled) and the counts in 256 cycles, with ``req_ready`` low, and then raises core_ready. ``req_ready`` rises at the 258th ``core_clk`` edge after ``core_rst_n`` is released, so the first request can be accepted at the 259th. The region cache, the miss queue, the walks, the deregistration sequencer, the error counts and the event sequence number start empty or at zero. Apart from a core reset, only an ERRORS write clears the error counts. The nodes keep their contents. Completions that arrive during the clear are dropped and counted in ERRORS.cpl_dropped. The DMA engine must drain or discard its outstanding accesses when the core is reset alone, since their completions would otherwise skew the counts.
 
 The fabric side sees core_ready fall within a few fabric cycles. Every AHB access that needs the core then ends with ERROR, including one in flight, until core_ready is seen high again.
 
 Fabric reset
 ------------
 
-``ahb_hresetn`` resets the AHB slave synchronously to ``ahb_hclk``: ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY, the node staging is empty and CONTROL.hold is 0. The core is not reset. A core operation started by an access that the reset cut off may still take effect. The slave takes a transfer in the first cycle after the release. A transfer that needs the core waits until at least four fabric cycles have passed since the release and the core has ended any operation it had started, so that an old acknowledge never answers a new access.
+``ahb_hresetn`` resets the AHB slave synchronously to ``ahb_hclk``: ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY, the node staging is empty and CONTROL.hold is 0. The core is not reset. A core operation started by an access that the reset cut off may still take effect. The slave takes a transfer in the first cycle after the release. A transfer that needs the core waits until at least four fabric cycles have passed since the release and the core has ended any operation it had started, so that an old acknowledge never answers a new access. This holds while ``core_clk`` runs at least 1.5 times as fast as ``ahb_hclk`` (Integration notes, Clocks).
 
 Where requests meet
 ===================

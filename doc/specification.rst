@@ -196,7 +196,7 @@ Completions arrive at up to one a cycle and cannot be stalled, so they own the r
 
 Each completed-count macro has a one-entry skid. It is reserved for the one extra read that a deregistration makes, the load of the watched region's counts. The load takes the read port for one cycle, a completion that arrives in that cycle waits in the skid, and the skid drains in the next cycle with no completion for that macro. After the load the counter unit tracks the watched region's updates in registers and reads nothing more. An AHB COUNT read or a registration's count clear instead waits for a cycle with no completion and an empty skid, and a second watch load waits for the first one's skid to drain, each with ``req_ready`` held low. Completions stop once nothing is outstanding, so that wait is bounded. The issued side takes its extra reads in a cycle with no increment. While one waits, ``req_ready`` is low and ``mag_verdict`` loads only stage 4 verdicts into the output register, so the input bubble reaches the output as a cycle with no granted transfer within six cycles, and the hits already accepted keep their five-cycle latency. An input bubble alone is not enough, since a waiting walk verdict would take its output slot. A skid that would overflow is an assertion failure in simulation.
 
-After ``core_rst_n`` is released the core clears the job table (256 words) and the counts (128 words in each macro) in 256 cycles with ``req_ready`` low. The node banks are not cleared, since no enabled job points at them. Completions that arrive during the reset or the clear are dropped and counted in ERRORS.cpl_dropped.
+After ``core_rst_n`` is released the core clears the job table (256 words) and the counts (128 words in each macro) in 256 cycles with ``req_ready`` low. The node banks are not cleared, since no enabled job points at them. Completions that arrive while ``core_rst_n`` is low, or at the first two ``core_clk`` edges after its release, are dropped uncounted. Those during the clear are dropped and counted in ERRORS.cpl_dropped.
 
 Deregistration
 ==============
@@ -240,7 +240,7 @@ Resets
 
 ``req_ready``, ``vrd_valid`` and ``evt_valid`` are gated by the raw ``core_rst_n``, so they fall with the reset instead of at the next clock edge and no transfer is completed into logic that is being reset. The outcome of each reset alone is given in Interface and programming, Resets.
 
-After a fabric reset alone, the core may still be carrying out an operation that the reset cut off, and its acknowledge may still be on its way. A core access after ``ahb_hresetn`` is released therefore waits for at least four fabric cycles and until a synchronised core-idle level shows that the old operation has ended. Four cycles (10 ns) cover the core's synchroniser on the request and the fabric's synchroniser on the idle level (about 8 ns together), so a request that the core caught just before the reset shows as busy before the fabric side looks.
+After a fabric reset alone, the core may still be carrying out an operation that the reset cut off, and its acknowledge may still be on its way. A core access after ``ahb_hresetn`` is released therefore waits for four fabric cycles (``settle_count``) and then until a synchronised core-idle level shows that the old operation has ended. The four cycles are sized for a request that the core's synchroniser caught just before the reset lowered it. The request falls at the first fabric edge of the reset, which lasts at least one fabric cycle, so the first new request is launched five fabric cycles after the fall at the earliest. Allowing one cycle of metastability on each synchroniser, the core lowers its idle level within three core cycles of the fall, and the fabric sees the low level within three fabric cycles after that. Both fit in the five fabric cycles when the core period is at most two thirds of the fabric period, which is why ``core_clk`` must run at least 1.5 times as fast as ``ahb_hclk``. At 1.06 GHz and 400 MHz they take 10.3 ns of the 12.5 ns. With a slower core clock a new access can be launched while the idle level still reads high, and the old acknowledge then completes it.
 
 Modes and scan
 --------------

@@ -62,7 +62,7 @@ reason = "request of the four-phase handshake and the CONTROL.hold level, each a
 scheme = "qualified"
 from = ["ahb_slave.core_operation", "ahb_slave.core_address", "ahb_slave.core_write_data", "ahb_slave.gen_stage[*].stage_data"]
 to = ["cdc.operation", "cdc.address", "cdc.host_node_wdata"]
-reason = "request fields and staged node words stay unchanged from before the request rises until it falls, and the core captures them through a clock gate enabled by the synchronised request"
+reason = "request fields and staged node words stay unchanged from before the request rises until it falls, and the core captures them through a clock gate enabled by the synchronised request. Across a fabric reset this needs core_clk to run at least 1.5 times as fast as ahb_hclk, the ratio for which the four settle cycles are sized"
 
 # core to fabric
 [[crossing]]

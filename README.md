@@ -65,7 +65,7 @@ Closed:
 - Setup, hold and port skew are met in both modes at SS, TT and FF on the routed block (route-12 and route-10b: setup +1.3 ps at SS, hold +4.2 ps at FF, port skew 25.9 ps for 47.15 ps; route-9: +1.8 ps, +3.3 ps, 17.2 ps). The causes read in route-7's clock paths were fixed at the tree stage: the leaf balancer had delayed a tree net's driver for one early register on it and so made seven leaves about 55 ps late, the compare units' port registers among them; each wide gate net now reaches its leaves through a buffer per quarter; and the channels between the banks keep rows at their north end, where the SRAM clock buffers stand beside their pins (Clock tree, hold buffers and port timing).
 - Signal transition: the ECO stage's rerouting had left two counter-unit pins at 326.1 ps at SS for 320 ps (route-8). The VT stage now gives the SLVT twin of its driver, with the same outline and pins, to each net within 5% of the limit; in route-12 and route-10b the worst transition is 314.0 ps, on a net whose driver, a scan register, has no SLVT twin (route-9: 310.6 ps).
 - The own port-register check passes at SS, TT and FF.
-- The design-review findings each have a test or a run, and all 24 are closed (Design review).
+- The design-review findings each have a test or a run, and all 27 are closed (Design review). The fix of finding 3.1 is part of the release 1.2 patch, so release 1.1 keeps the case of a JOB write that it describes.
 - The hand-off views (`make views`: GDS, abstract LEF with the bump supply pins, Liberty at SS, TT and FF written one corner a session, netlists, SPEF, SDC) are built from route-12's final database (and were from route-10b's) and hold to each other; the pin order is read from the final DEF and holds to `flow/pin_order.cfg`; both checks refuse their bad inputs.
 - The static drop of each rail at 1.25 times the workload's power is derived from sign-off's own rail voltages (VDD 2.69%, VSS 2.51% in route-12 and route-10b, for 3%; maps runs/ir_vdd_route10b.png and runs/ir_vss_route10b.png, which route-12's maps equal byte for byte).
 
@@ -73,7 +73,6 @@ Open:
 - Setup at SS is met by 1.3 ps, and only after the VT stage's second session (five launch clock buffers and two registers to SLVT took it from -27.3 ps). The loss from the global-route estimate to the extracted layout grew to 41.6 ps with the new tree and the 15 ps repair margin (route-9: 29.5 ps without the margin; margin-12a: 25.0 ps with it on release 1.0's tree): the worst paths end at bank 0's compare-unit outcome registers, whose gate takes its clock through four taps from the port net; that clock came 18 ps earlier on the extracted wires than on the estimate, and a feed from the port shares no clock path with the free tree, so pessimism removal gives nothing on those paths (Clean-checkout runs, Run route-10 and its completion, route-10b). The ECO stage still routes every signal net again (5,121 s in route-10), (2,579 s in route-12): rerouting only the changed nets stopped on DRT-1231 in route-4, and in trial eco-14a (the off-by-default `FLOW_ECO_REROUTE=changed`, which frees the named pin's cell and routes again) it took 3,675 s and left 3,452 router violations (ECO stage: routing only the changed nets, in `runs/`).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
 - The tree stage still carries the options of its failed trials, off by default (`FLOW_GATE_COPY`, `FLOW_WIDE_GATES`, `FLOW_GATE_SPOKES`, `FLOW_GATE_HANG` and others), and positional parameter strings. They stay because release 1.1's scripts are frozen.
-- Design review finding 3.3: ERROR follows the synchronised core_ready, which can lead STATUS.core_ready by four fabric cycles after a fabric reset; the register map's wording is left as it stands.
 
 ## Building and testing
 
