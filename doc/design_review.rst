@@ -59,9 +59,9 @@ The architecture was reviewed before design work by working concrete cases throu
    * - 1.8 Miss throughput at twelve levels
      - Eight contexts at two cycles a level limit walks that all reach the twelfth level to exactly 3.0 cycles a miss with no bank conflict, and random conflicts put the figure near 3.3. A context was also held for 2d + 1 cycles.
      - serious
-     - A context takes its next miss in the cycle its last outcome returns (2d cycles). The target is set and measured on the twelve-level tree of 2,048 regions with accesses spread evenly (about 2.8 cycles by the arbiter model), and the all-twelfth-level figure is reported. No context was added, because the specification fixes eight.
-     - ``workload`` (``miss_cycles_per_check``) and ``deep`` (``deep_miss_cycles_per_check``)
-     - closed, at 2.88 cycles a miss for at most 3.0, with 3.43 reported for walks that all end on level 12
+     - A context takes its next miss in the cycle its last outcome returns (2d cycles). The target holds for every twelve-level tree of 2,048 regions with accesses spread evenly, and is measured on the shallowest and the deepest such tree, and the all-twelfth-level figure is reported. No context was added, because the requirements fix eight.
+     - ``workload`` and ``workload_level`` on the shallowest twelve-level tree, and ``deep`` on the deepest in both numberings (``deepest_tree_miss_cycles_per_check``, ``deepest_tree_level_order_miss_cycles_per_check``), with walks that all end on level 12 reported (``deep_miss_cycles_per_check``)
+     - open. The shallowest tree takes 2.88 and 2.85 cycles a miss, but the deepest takes 3.14 and 3.10 for at most 3.0 (bank conflicts on top of 2.75), a miss listed in sign-off's pending list; walks that all end on level 12 take 3.40
    * - 1.9 Sign-off counts the SRAM power twice
      - Every fakeram and fakeregfile view charges 1.345 pJ on each clock edge (2.85 mW a clock pin, 48 mW over 17 pins), and sign-off adds the specification's per-macro figures on top, for about 110 mW against the 60 mW estimate and about 4.4% of drop at peak.
      - serious

@@ -146,7 +146,7 @@ A search that ends inside a node (rule 3) fills the region cache with the region
 Latency and throughput
 ----------------------
 
-The latency of a request is the number of ``core_clk`` edges from the edge that accepts it to the edge that transfers its verdict. With ``vrd_ready`` high it is at most 5 for a request that hits in the cache, and at most 32 for a miss that reads 12 nodes with no other walk in flight. With ``vrd_ready`` high and no deregistration, AHB access or completion wait in progress, the block accepts a request in every cycle while all of them hit. Over a 12-level tree of 2,048 regions, with accesses spread evenly over the regions and all of them missing, it accepts one request per 3 cycles or better, whether the nodes were allocated in address order or in level order. ``req_ready`` may fall for single cycles to make room for walk verdicts at the output, and ahead of an AHB access to the job table or the counts. Latency and throughput are not bounded while ``vrd_ready`` is low, but no verdict is lost: the block lowers ``req_ready`` while it could not hold the verdict of one more request.
+The latency of a request is the number of ``core_clk`` edges from the edge that accepts it to the edge that transfers its verdict. With ``vrd_ready`` high it is at most 5 for a request that hits in the cache, and at most 32 for a miss that reads 12 nodes with no other walk in flight. With ``vrd_ready`` high and no deregistration, AHB access or completion wait in progress, the block accepts a request in every cycle while all of them hit. Over a 12-level tree of 2,048 regions, with accesses spread evenly over the regions and all of them missing, it accepts one request per 2.9 cycles or better on the shallowest such tree (eleven full levels and one region on the twelfth) and one per 3.15 cycles or better on the deepest (a root with one child, above eleven full levels), whether the nodes were allocated in address order or in level order. Deeper trees take longer, so the figure of one request per 3 cycles is not reached on the deepest trees. ``req_ready`` may fall for single cycles to make room for walk verdicts at the output, and ahead of an AHB access to the job table or the counts. Latency and throughput are not bounded while ``vrd_ready`` is low, but no verdict is lost: the block lowers ``req_ready`` while it could not hold the verdict of one more request.
 
 Data structures
 ===============

@@ -88,13 +88,14 @@ Throughput
 
 A context takes its next miss in the cycle its last outcome returns, so a walk of depth d holds it for exactly 2d cycles. Eight contexts then finish at most one miss every 2d / 8 = d / 4 cycles, and only if no two reads ever meet in a bank. For walks that all reach the twelfth level this is exactly 3.0 cycles a miss, so the figure of one miss per three cycles cannot be met on such walks with any bank conflict at all.
 
-The miss throughput is therefore specified and measured on a twelve-level tree of 2,048 regions, eleven full levels of 2,047 regions and one region on the twelfth, with accesses spread evenly over the regions. The mean depth is
+The requirement of one miss per three cycles applies to every twelve-level tree of 2,048 regions with accesses spread evenly over the regions. Since a walk's time follows its depth, it is measured on the two extremes, each with the nodes numbered in address order and in level order. The shallowest such tree has eleven full levels of 2,047 regions and one region on the twelfth. The deepest has a root with only one child, which heads eleven full levels of the other 2,047 regions. Their mean depths are
 
 .. code-block:: text
 
-   (1 x 1 + 2 x 2 + 3 x 4 + ... + 11 x 1024 + 12 x 1) / 2048 = 20,493 / 2048 = 10.0
+   shallowest  (1 x 1 + 2 x 2 + 3 x 4 + ... + 11 x 1024 + 12 x 1) / 2048 = 20,493 / 2048 = 10.0
+   deepest     (1 x 1 + 2 x 1 + 3 x 2 + ... + 12 x 1024) / 2048         = 22,529 / 2048 = 11.0
 
-which gives 2.5 cycles a miss without conflicts. A model of the oldest-first arbiter put the figure with conflicts at about 2.8 cycles a miss, and at about 3.3 for walks that all end on the twelfth level. Both are estimates. The second figure is reported by the testbench and is not a target.
+which give 2.5 and 2.75 cycles a miss without conflicts. Bank conflicts add 12 to 15% on both trees, so the block takes 2.85 to 2.88 cycles a miss on the shallowest tree and 3.10 to 3.14 on the deepest, which misses the requirement. Since the requirements fix eight contexts and two cycles a level, only fewer bank conflicts could meet it there. Walks that all end on the twelfth level need exactly 3.0 cycles a miss without any conflict and take about 3.4. That figure is reported and is not a target.
 
 The contexts read at most one node each every two cycles, which is four reads a cycle or half the bandwidth of the eight banks. Conflicts come only from reads that meet in one bank, so the spread of nodes over the banks matters as much as the number of contexts.
 
@@ -442,7 +443,7 @@ The specification and an untimed SystemVerilog reference model come before the R
    * - ``workload_level``
      - the same with nodes numbered in level order
    * - ``deep``
-     - walks that all end on the twelfth level
+     - misses over the deepest twelve-level tree of 2,048 regions in address order and in level order, each region once a pass for three passes with no region back within the cache's size plus 48 requests, and walks that all end on its twelfth level
    * - ``random``
      - mixed traffic against the reference model with random ``vrd_ready`` and ``evt_ready`` back pressure, including long stretches with ``vrd_ready`` low while every context walks
    * - ``dereg``
@@ -465,16 +466,18 @@ Figures and targets
 
 The testbench prints each figure on a line ``FIGURE name value``, and sign-off reads it as ``bench_name``.
 
-========================================= ===================== =============================
-Figure                                    Run                   Target
-========================================= ===================== =============================
-``hit_cycles_per_check``                  ``hits``              at most 1.0
-``hit_latency_cycles``                    ``hits``              at most 5, worst case
-``miss_latency_cycles``                   ``miss_latency``      at most 32, worst case
-``miss_cycles_per_check``                 ``workload``          at most 3.0
-``level_order_miss_cycles_per_check``     ``workload_level``    at most 3.0
-``deep_miss_cycles_per_check``            ``deep``              reported (about 3.3 estimated)
-========================================= ===================== =============================
+==================================================== ===================== =============================
+Figure                                               Run                   Target
+==================================================== ===================== =============================
+``hit_cycles_per_check``                             ``hits``              at most 1.0
+``hit_latency_cycles``                               ``hits``              at most 5, worst case
+``miss_latency_cycles``                              ``miss_latency``      at most 32, worst case
+``miss_cycles_per_check``                            ``workload``          at most 3.0
+``level_order_miss_cycles_per_check``                ``workload_level``    at most 3.0
+``deepest_tree_miss_cycles_per_check``               ``deep``              at most 3.0
+``deepest_tree_level_order_miss_cycles_per_check``   ``deep``              at most 3.0
+``deep_miss_cycles_per_check``                       ``deep``              reported
+==================================================== ===================== =============================
 
 The remaining targets are checked on the layout. Sign-off checks timing in both modes at SS and FF, the power run and the static IR drop (2.4% a rail at the workload's power, with the bump pads as the only sources). The IR result at 1.25 times peak power that is delivered is the sign-off figure scaled by 1.25. The project's own scripts check what sign-off does not measure:
 

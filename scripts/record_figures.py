@@ -10,7 +10,8 @@ import json
 import sys
 
 FIGURES = [
-    "bench_deep_miss_cycles_per_check", "bench_hit_cycles_per_check", "bench_hit_latency_cycles",
+    "bench_deep_miss_cycles_per_check", "bench_deepest_tree_level_order_miss_cycles_per_check",
+    "bench_deepest_tree_miss_cycles_per_check", "bench_hit_cycles_per_check", "bench_hit_latency_cycles",
     "bench_level_order_miss_cycles_per_check", "bench_miss_cycles_per_check", "bench_miss_latency_cycles",
     "cell_area_um2", "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions", "hold_slack_ns",
     "max_delays_ns", "period_ns", "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints",

@@ -119,3 +119,13 @@ reason = "reserved bits of the event, which are always 0"
 [[goal]]
 figure = "bench_level_order_miss_cycles_per_check"
 max = 3.0
+
+# the requirement's one miss per three cycles covers the deepest twelve-level tree of 2,048 regions too,
+# in both numberings
+[[goal]]
+figure = "bench_deepest_tree_miss_cycles_per_check"
+max = 3.0
+
+[[goal]]
+figure = "bench_deepest_tree_level_order_miss_cycles_per_check"
+max = 3.0

@@ -127,6 +127,16 @@ reason = "reserved bits of the event, which are always 0"
 figure = "bench_level_order_miss_cycles_per_check"
 max = 3.0
 
+# the requirement's one miss per three cycles covers the deepest twelve-level tree of 2,048 regions too,
+# in both numberings
+[[goal]]
+figure = "bench_deepest_tree_miss_cycles_per_check"
+max = 3.0
+
+[[goal]]
+figure = "bench_deepest_tree_level_order_miss_cycles_per_check"
+max = 3.0
+
 # release 1.1's final database is the start: only the cells of the new cones, the three new registers and
 # the nets that reach them may differ
 [frozen]

@@ -172,6 +172,7 @@ module mag_tb;
     localparam int FLAG_MEASURE = 8;
     localparam int FLAG_STALL = 16;
     localparam int FLAG_EXACT = 32;
+    localparam int FLAG_UNCACHED = 64;
 
     localparam int OUTSTANDING_LIMIT = 192;
 
@@ -270,6 +271,7 @@ module mag_tb;
     int     misses_checked;
     int     hits_late;
     int     misses_late;
+    int     uncached_hits;
     longint measured[$];
     bit     expect_hold;
     int     stall_length;
@@ -333,6 +335,13 @@ module mag_tb;
             fail($sformatf("miss tag %0d job %0d addr %h, accepted in cycle %0d, took %0d cycles",
                            request.tag, request.job, request.addr, request.cycle, latency));
         end
+      end
+      // a verdict within the hit latency is a hit, so the bench let this region recur too soon
+      if ((plan.flags & FLAG_UNCACHED) != 0 && latency <= 5) begin
+        uncached_hits++;
+        if (uncached_hits == 1)
+          fail($sformatf("tag %0d job %0d addr %h came back in %0d cycles, so its region was still cached",
+                         request.tag, request.job, request.addr, latency));
       end
       if ((plan.flags & FLAG_GRANT) != 0 && !vrd_grant)
         fail($sformatf("tag %0d job %0d addr %h: registered region denied", request.tag,
@@ -1194,6 +1203,7 @@ module mag_tb;
       misses_checked = 0;
       hits_late = 0;
       misses_late = 0;
+      uncached_hits = 0;
       expect_hold = 0;
       stall_length = 40;
       accepted_total = 0;
@@ -1458,60 +1468,100 @@ module mag_tb;
         fail($sformatf("%s is %0.3f", name, window(300, 2700)));
     endtask
 
-    // walks that all end on the twelfth level
-    task automatic test_deep();
-      int major;
-      int root_position;
-      int count;
-      int leaves[$];
-      int root;
-      // ten full levels, and a chain of two below each leaf
-      clear_shape(2048);
-      root_position = shape_balanced(0, 1022, 1, 0);
-      count = 0;
-      for (int m = 0; m < 1023; m++) begin
-        position_lo[m] = 48'h0002_0000_0000 + 48'h6000 * 48'(m);
-        position_hi[m] = position_lo[m] + 48'hfff;
-        position_perms[m] = 6'b00_01_01;
-      end
-      for (int m = 0; m < 1023; m++) begin
-        if (position_depth[m] == 10) begin
-          int first;
-          int second;
-          first = 1023 + 2 * count;
-          second = first + 1;
-          position_lo[first] = position_lo[m] + 48'h2000;
-          position_hi[first] = position_lo[first] + 48'hfff;
-          position_lo[second] = position_lo[m] + 48'h4000;
-          position_hi[second] = position_lo[second] + 48'hfff;
-          position_perms[first] = 6'b00_01_01;
-          position_perms[second] = 6'b00_01_01;
-          shape_right[m] = first;
-          shape_right[first] = second;
-          position_depth[first] = 11;
-          position_depth[second] = 12;
-          count++;
+    // misses that never find their region cached
+    int last_request[int];
+    int requests_queued;
+
+    // each pass takes the regions in a new random order and puts off a region that was requested
+    // fewer than spacing requests ago, across pass boundaries and earlier calls too
+    function automatic void uncached_passes(int nodes[$], int passes, int spacing);
+      for (int pass = 0; pass < passes; pass++) begin
+        int pool[$];
+        pool = nodes;
+        pool.shuffle();
+        while (pool.size() > 0) begin
+          int pick;
+          int node;
+          pick = 0;
+          while (pick < pool.size() && last_request.exists(pool[pick]) &&
+                 requests_queued - last_request[pool[pick]] < spacing)
+            pick++;
+          if (pick == pool.size()) begin
+            fail($sformatf("no region free to request after %0d requests", requests_queued));
+            return;
+          end
+          node = pool[pick];
+          pool.delete(pick);
+          plans.push_back(exact(access(1, node_lo(node), 64, OP_PUT, FLAG_MEASURE | FLAG_UNCACHED), 1,
+                                node));
+          last_request[node] = requests_queued;
+          requests_queued++;
         end
       end
-      if (count != 512) fail($sformatf("%0d leaves on the tenth level", count));
-      allocate_address_order(2047, 1);
-      root = link_tree(2047, root_position);
+    endfunction
+
+    task automatic measure_uncached(int nodes[$], int spacing, string name);
+      int count;
+      measured = {};
+      uncached_passes(nodes, 3, spacing);
+      count = 3 * nodes.size();
+      drain(10 * count);
+      figure(name, window(255, count - 1));
+    endtask
+
+    task automatic program_deepest(int allocation, output int root);
+      if (allocation == 0) allocate_address_order(2048, 0);
+      else allocate_level_order(2048, 0, 0);
+      root = link_tree(2048, 0);
       ahb_ops = {};
-      prog_tree(2047);
+      prog_tree(2048);
       prog_job(1, job_word(root, 1, 1, 0, 0, 0));
       ahb_run();
-      for (int n = 1; n < NODES; n++) if (node_used[n] && node_depth[n] == 12) leaves.push_back(n);
-      leaves.shuffle();
-      completion_min = 1;
-      completion_max = 6;
-      for (int i = 0; i < 2000; i++) begin
-        int node;
-        node = leaves[i % leaves.size()];
-        plans.push_back(exact(access(1, node_lo(node) + 48'(64 * random_range(0, 63)), 64, OP_PUT,
-                                     FLAG_MEASURE), 1, node));
+
+      // the job write has emptied the job's cache entries
+      last_request.delete();
+    endtask
+
+    // misses over the deepest twelve-level tree
+    task automatic test_deep();
+      int root;
+      int spacing;
+      int depth_sum;
+      int all[$];
+      int bottom[$];
+
+      // region 0 at the root with only a right child, eleven full levels of regions 1 to 2047 below it
+      clear_shape(2048);
+      geometry(2048, 48'h0002_0000_0000, 48'h1000, 48'h1000, 6'b01_01_01);
+      shape_right[0] = shape_balanced(1, 2047, 2, 0);
+      position_depth[0] = 1;
+      depth_sum = 0;
+      for (int p = 0; p < 2048; p++) begin
+        depth_sum += position_depth[p];
+        all.push_back(p);
       end
-      drain();
-      figure("deep_miss_cycles_per_check", window(200, 1800));
+      if (depth_sum != 22529) fail($sformatf("depths add up to %0d, not 22529", depth_sum));
+
+      // A region comes back only after 48 requests more than the cache holds. Its entry has
+      // then been overwritten even with every miss queued or walking ahead of it.
+      spacing = cache_entries + 48;
+      completion_min = 1;
+      completion_max = 30;
+
+      // address order, then walks that all end on level 12 over the same tree
+      program_deepest(0, root);
+      if (root != 0) fail($sformatf("root %0d in address order", root));
+      for (int p = 0; p < 2048; p++) if (position_depth[p] == 12) bottom.push_back(position_node[p]);
+      if (bottom.size() != 1024) fail($sformatf("%0d regions on level 12", bottom.size()));
+      measure_uncached(all, spacing, "deepest_tree_miss_cycles_per_check");
+      measure_uncached(bottom, spacing, "deep_miss_cycles_per_check");
+
+      // level order; the commits clear the counts, so every access must have completed
+      drain_completions();
+      program_deepest(1, root);
+      if (root != 0 || position_node[1024] != 1)
+        fail($sformatf("level order gives root %0d and right child %0d", root, position_node[1024]));
+      measure_uncached(all, spacing, "deepest_tree_level_order_miss_cycles_per_check");
     endtask
 
     // random trees for the mixed traffic
