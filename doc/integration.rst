@@ -124,7 +124,7 @@ The block was timed with the budgets below. Each is the part of the clock period
      - ``ahb_hclk``
      - 1,100
      - 1,100
-   * - test (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+   * - test (``scan_in``, ``scan_out``)
      - func
      - ``core_clk``, and ``ahb_hclk`` for bit 15
      - 470
@@ -136,6 +136,8 @@ The block was timed with the budgets below. Each is the part of the clock period
      - 2,500
 
 The budgets count from the mean arrival of the clock at the block's registers, not from its clock pin. The chip's clock tree must therefore balance the neighbouring registers against the block's insertion delay, which is given under Timing the block in the chip. Inputs were driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF. A stronger load or a weaker driver at chip level needs the block's timing run again.
+
+``test_mode`` is held constant in both modes, and ``scan_en`` at 0 in ``func``. In ``shift`` ``scan_en`` is timed as an input with the 2,500 ps budget, at its rise before the first shift edge and at its fall before the capture edge, to the SE pin of every scan flop, the test enable of every clock gate and the enable gates of the SRAM wrappers. A capture edge therefore needs a full shift period after ``scan_en`` falls, and a capture at speed is not covered by this timing.
 
 ``core_rst_n`` is asserted asynchronously, and each of its paths inside the block, including those to ``req_ready``, ``vrd_valid`` and ``evt_valid``, is bounded to 940 ps from the pin. Its release is taken through the block's own synchroniser, so it has no hold requirement.
 
@@ -253,7 +255,7 @@ Test mode
 ============================ ================================ =========================================
 Pin                          Mode ``func``                    Mode ``shift``
 ============================ ================================ =========================================
-``scan_en``                  0                                1
+``scan_en``                  0                                1 while shifting, 0 at a capture edge
 ``test_mode``                0                                1
 ``scan_in[14:0]``            not used                         inputs of the ``core_clk`` chains
 ``scan_in[15]``              not used                         input of the ``ahb_hclk`` chain

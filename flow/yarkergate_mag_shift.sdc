@@ -12,8 +12,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan enable held on while shifting
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree is timed at the shift clock to every SE pin, clock-gate test
+# enable and SRAM enable gate, for its rise before shifting and its fall before the capture edge
 # test_mode bypasses the reset synchronisers, which stay out of the chains
 set_case_analysis 1 [get_ports test_mode]
 # with test_mode set core_rst_n resets the flops directly, so it is held released while shifting
@@ -71,12 +71,13 @@ set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
 set_output_delay {*}$fabric_edge -max 2500 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
-# while shifting every scan flop takes SI and no chain crosses between the clocks, so the functional
-# crossings carry no data, and they keep the functional bound of one core period
+# No chain crosses between the clocks, and the tester's two clocks are unrelated, so the crossings carry
+# data only at a capture edge, under the same schemes as in the functional mode. They keep the
+# functional bound of one core period.
 set_max_delay -ignore_clock_latency 940 -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # the same bound from the fabric side into the core
 set_max_delay -ignore_clock_latency 940 -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
-# a crossing that carries no data needs no hold check
+# nor a hold check, as in the functional mode
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # nor in the other direction
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]

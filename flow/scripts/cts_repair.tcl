@@ -11,8 +11,8 @@ read_flow_sdc {estimate_parasitics -placement}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # shift paths get hold repair too
-# The functional SDC holds scan_en at 0, so the enable is left free here and its own setup, which belongs to
-# the slower shift clock of the shift mode, is left out.
+# The functional SDC holds scan_en at 0, so the enable is left free here. Its own setup is left out, since
+# the shift mode times it at the 10 ns shift clock.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

@@ -11,8 +11,8 @@ repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 remove_buffers
 
-# scan_en and test_mode are constant in both modes, so their paths go untimed, but buffer_ports and
-# repair_design pass over a net under case analysis, which is lifted while ports are buffered and trees built
+# test_mode is constant in both modes and scan_en in the functional one, but buffer_ports and repair_design
+# pass over a net under case analysis, which is lifted while ports are buffered and trees built
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
