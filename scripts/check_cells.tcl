@@ -100,15 +100,16 @@ if {$without > $utilisation_limit} {
   lappend failures [format "utilisation %.1f%% over %.1f%%" $without $utilisation_limit]
 }
 
-# threshold flavours, by area and by count, of the standard cells
-set slvt_share [expr {100.0 * [dict get $area slvt] / $cells_area}]
-puts [format "SLVT %.1f%% of the standard-cell area (%.1f um2), %.1f%% by count (%d of %d), limit %.0f%% by area" \
-  $slvt_share [dict get $area slvt] [expr {100.0 * [dict get $count slvt] / $cells}] [dict get $count slvt] $cells $slvt_limit]
+# threshold flavours of the standard cells, held by count, with the area share printed beside it
+set slvt_share [expr {100.0 * [dict get $count slvt] / $cells}]
+set slvt_area_share [expr {100.0 * [dict get $area slvt] / $cells_area}]
+puts [format "SLVT %.1f%% of the standard cells (%d of %d), %.1f%% of their area (%.1f um2), limit %.0f%% of the cells" \
+  $slvt_share [dict get $count slvt] $cells $slvt_area_share [dict get $area slvt] $slvt_limit]
 if {[dict get $count other]} {
   lappend failures "[dict get $count other] standard cells neither LVT nor SLVT"
 }
 if {$slvt_share > $slvt_limit} {
-  lappend failures [format "SLVT %.1f%% of the cell area, over %.0f%%" $slvt_share $slvt_limit]
+  lappend failures [format "SLVT %.1f%% of the cells, over %.0f%%" $slvt_share $slvt_limit]
 }
 
 # cells that the flow may not use
@@ -121,4 +122,4 @@ if {[llength $listed]} {
 if {[llength $failures]} {
   fail [join $failures {; }]
 }
-puts [format "cells PASS: utilisation %.1f%%, SLVT %.1f%% by area, no dont-use cell" $without $slvt_share]
+puts [format "cells PASS: utilisation %.1f%%, SLVT %.1f%% of the cells (%.1f%% of the area), no dont-use cell" $without $slvt_share $slvt_area_share]

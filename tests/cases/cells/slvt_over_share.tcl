@@ -1,5 +1,5 @@
-# expect: SLVT [0-9.]+% of the cell area, over 32%
-# LVT cells are swapped for their SLVT twins, largest first, until SLVT holds 40% of the standard-cell area
+# expect: SLVT [0-9.]+% of the cells, over 32%
+# LVT cells are swapped for their SLVT twins, largest first, until SLVT holds 40% of the standard cells
 set block [ord::get_db_block]
 set database [ord::get_db]
 set lvt {}
@@ -9,13 +9,12 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  set total [expr {$total + $area}]
+  incr total
   if {[string match *_ASAP7_75t_L [$master getName]]} {
-    lappend lvt [list $inst $area]
+    lappend lvt [list $inst [expr {double([$master getWidth]) * [$master getHeight]}]]
   }
 }
-set swapped 0.0
+set swapped 0
 foreach entry [lsort -real -decreasing -index 1 $lvt] {
   lassign $entry inst area
   set twin [$database findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]]
@@ -23,7 +22,7 @@ foreach entry [lsort -real -decreasing -index 1 $lvt] {
     continue
   }
   $inst swapMaster $twin
-  set swapped [expr {$swapped + $area}]
+  incr swapped
   if {$swapped > 0.4 * $total} {
     break
   }
