@@ -20,6 +20,36 @@ deep_miss_cycles_per_check          3.430   reported    ``test=deep``
 
 The walk engine's own bench had predicted 2.88 and 2.86 cycles a miss for the two numberings and 3.42 for walks that all end on the twelfth level. The hashed bank select keeps the address-order tree as fast as the level-order one.
 
+Deepest twelve-level tree
+-------------------------
+
+The ``deep`` run measures the miss throughput on the deepest twelve-level tree of 2,048 regions (region 0 at the root with only a right child, above a perfect eleven-level tree of 4 KB regions; mean depth 11.0), first with the nodes in address order, then walks that all end on its twelfth level, then with the nodes written again in level order. Each region is requested once a pass for three passes, as a 64-byte put to its first byte, with no region back within the cache's size plus 48 requests. A verdict within the hit latency fails the run, since it shows that a region was still cached. ``vrd_ready`` stays high and each completion follows its grant after 1 to 30 cycles. The figure counts from the 256th acceptance to the last. Before this run the bench measured the target only on the shallowest twelve-level tree of the ``workload`` runs (mean depth 10.0).
+
+``signoff run --only lock,design,bench,goals`` on commit ``d000c7e`` (the run takes 2.9 s of the bench's 23 s)::
+
+   PASS  bench        16 of 16 items passed, 41 s
+   FAIL  goals        5 of 8 items passed, 0 s
+           fail bench_deepest_tree_miss_cycles_per_check: 3.139 (at most 3)
+           fail bench_deepest_tree_level_order_miss_cycles_per_check: 3.098 (at most 3)
+
+Over the default seed and seeds 1 to 8 the figures were 3.131 to 3.139 in address order, 3.098 to 3.115 in level order and 3.398 to 3.412 for the level-12 walks. The two goals stand in the pending list.
+
+Where the cycles go was measured with probes added to a scratch copy of the bench and RTL, which the repository does not keep. The probes reproduce the bench's figures exactly. Per miss, in cycles of one context divided by the eight contexts:
+
+================================================ ================ ================ ===============
+share                                            deep, address    deep, level      ``workload``
+================================================ ================ ================ ===============
+walking, two cycles a level                      2.751            2.751            2.502
+retries after a lost bank                        0.279            0.206            0.255
+new miss blocked at the root bank                0.066            0.096            0.075
+re-reads after two results in one cycle          0.043            0.045            0.048
+total                                            3.139            3.098            2.880
+================================================ ================ ================ ===============
+
+A context that loses a bank retries in the next cycle (1.36 cycles a lost request on average), and all eight contexts are busy in 85% of cycles while the miss queue is never empty, so the request side is not the limit. The banks of the first two levels carry 0.60 reads a cycle against 0.36 to 0.44 for the others, but the first four levels already lie in different banks, and the number of lost requests (2.58 a miss) is what random bank choice gives for the same number of requests a cycle (2.65). The retries alone exceed the 0.25 cycles between 2.75 and 3.0, so neither another arbiter order nor another bank select can meet the target, and youngest-first arbitration measured worse (3.185). In prototypes in the scratch copy, a skid for a second finishing walk gave 3.110, a new miss winning the root bank 3.134, and reading the roots of up to three queued misses ahead, so that a context starts at level 2, gave 2.897 and 2.864. The last changes the walk engine's hold time to 2(d - 1) cycles and puts a ninth key input on the compare units, which lie on the block's worst routed path, so it needs a design review and a new layout.
+
+The 20 patches of ``tests/cases/bench`` were applied again, each to a fresh clone of commit ``270b2ca`` with this run, and the bench run through ``signoff run --only design,bench``. Every patch fails the runs that the table lists and no other, and only ``limit_after_11_nodes`` fails the ``deep`` run (``verdict 0/0, allowed 1/1737``). With ``walk_reads_held_every_third_cycle`` the ``deep`` run passes at 4.238 and 4.208 cycles a miss, since it judges verdicts only. Its goals would fail, but while they stand in the pending list a slower walk engine is caught only by the ``miss_latency`` and workload runs.
+
 Faults found
 ------------
 
