@@ -95,7 +95,7 @@ The requirement of one miss per three cycles applies to every twelve-level tree 
    shallowest  (1 x 1 + 2 x 2 + 3 x 4 + ... + 11 x 1024 + 12 x 1) / 2048 = 20,493 / 2048 = 10.0
    deepest     (1 x 1 + 2 x 1 + 3 x 2 + ... + 12 x 1024) / 2048         = 22,529 / 2048 = 11.0
 
-which give 2.5 and 2.75 cycles a miss without conflicts. Bank conflicts add 12 to 15% on both trees, so the block takes 2.85 to 2.88 cycles a miss on the shallowest tree and 3.10 to 3.14 on the deepest, which misses the requirement. Since the requirements fix eight contexts and two cycles a level, only fewer bank conflicts could meet it there. Walks that all end on the twelfth level need exactly 3.0 cycles a miss without any conflict and take about 3.4. That figure is reported and is not a target.
+which give 2.5 and 2.75 cycles a miss without conflicts. Bank conflicts add 13 to 15% on both trees, so the block takes 2.85 to 2.88 cycles a miss on the shallowest tree and 3.10 to 3.14 on the deepest, which misses the requirement. Since the requirements fix eight contexts and two cycles a level, only fewer bank conflicts could meet it there. Walks that all end on the twelfth level need exactly 3.0 cycles a miss without any conflict and take about 3.4. That figure is reported and is not a target.
 
 The contexts read at most one node each every two cycles, which is four reads a cycle or half the bandwidth of the eight banks. Conflicts come only from reads that meet in one bank, so the spread of nodes over the banks matters as much as the number of contexts.
 
