@@ -137,7 +137,7 @@ The block was timed with the budgets below. Each is the part of the clock period
 
 The budgets count from the mean arrival of the clock at the block's registers, not from its clock pin. The chip's clock tree must therefore balance the neighbouring registers against the block's insertion delay, which is given under Timing the block in the chip. Inputs were driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF. A stronger load or a weaker driver at chip level needs the block's timing run again.
 
-``test_mode`` is held constant in both modes, and ``scan_en`` at 0 in ``func``. In ``shift`` ``scan_en`` is timed as an input with the 2,500 ps budget, at its rise before the first shift edge and at its fall before the capture edge, to the SE pin of every scan flop, the test enable of every clock gate and the enable gates of the SRAM wrappers. A capture edge therefore needs a full shift period after ``scan_en`` falls, and a capture at speed is not covered by this timing.
+``test_mode`` is held constant in both modes, and ``scan_en`` at 0 in ``func``. In ``shift`` ``scan_en`` is timed as an input with the 2,500 ps budget from the ``core_clk`` edge, at its rise before the first shift edge and at its fall before the capture edge, to the SE pin of every scan flop, the test enable of every clock gate and the enable gates of the SRAM wrappers, in both clock domains. The tester must therefore run the two shift clocks in phase, and a capture edge needs a full shift period after ``scan_en`` falls; a capture at speed is not covered by this timing.
 
 ``core_rst_n`` is asserted asynchronously, and each of its paths inside the block, including those to ``req_ready``, ``vrd_valid`` and ``evt_valid``, is bounded to 940 ps from the pin. Its release is taken through the block's own synchroniser, so it has no hold requirement.
 
@@ -261,7 +261,7 @@ Pin                          Mode ``func``                    Mode ``shift``
 ``scan_in[15]``              not used                         input of the ``ahb_hclk`` chain
 ``scan_out[15:0]``           follow the last flop of each     chain outputs
                              chain, to be ignored
-``core_clk``, ``ahb_hclk``   1.06 GHz and 400 MHz             10 ns each
+``core_clk``, ``ahb_hclk``   1.06 GHz and 400 MHz             10 ns each, in phase
 ============================ ================================ =========================================
 
 Chains 0 to 14 hold the ``core_clk`` flops and are balanced within 10%, and chain 15 holds the ``ahb_hclk`` flops. The chains are stitched after placement, so their lengths are known only from the layout, and the flow reports them. The kit's scan flop has only an inverted output, so a chain inverts its data at every flop, and a chain of odd length delivers its input inverted. With ``test_mode`` high the core takes its reset straight from ``core_rst_n``, so the tester controls it. The two flops of the core reset synchroniser are the only flops outside the chains. The SRAMs have no built-in self-test. Their wrappers hold them disabled while ``scan_en`` is high, so shifting leaves their contents unchanged.

@@ -246,7 +246,7 @@ After a fabric reset alone, the core may still be carrying out an operation that
 Modes and scan
 --------------
 
-Mode ``func`` runs both clocks at speed with ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds ``test_mode`` at 1 and runs both clock ports at 10 ns. It leaves ``scan_en`` free, so that the scan enable's tree is timed at the shift clock for both the shift and the capture edge.
+Mode ``func`` runs both clocks at speed with ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds ``test_mode`` at 1 and runs both clock ports at 10 ns, in phase. It leaves ``scan_en`` free, so that the scan enable's tree is timed at the shift clock from the ``core_clk`` edge into the flops of both clocks, for both the shift and the capture edge. The crossings' bounds start at their registers, so that this port is timed into the ``ahb_hclk`` flops for setup and hold.
 
 There are 16 scan chains. Chains 0 to 14 hold the ``core_clk`` flops and are balanced within 10% of each other. Chain 15 holds the ``ahb_hclk`` flops and is shorter, because the fabric side has too few flops to match a core chain. The two flops of the core reset synchroniser are the only flops outside the chains, since they need an asynchronous reset and the kit has no scan flop with one. ``test_mode`` selects ``core_rst_n`` in place of the synchroniser's output, so the reset stays controllable in test.
 

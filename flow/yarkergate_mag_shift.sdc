@@ -71,13 +71,15 @@ set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
 set_output_delay {*}$fabric_edge -max 2500 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
-# No chain crosses between the clocks, and the tester's two clocks are unrelated, so the crossings carry
-# data only at a capture edge, under the same schemes as in the functional mode. They keep the
-# functional bound of one core period.
-set_max_delay -ignore_clock_latency 940 -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+# No chain crosses between the clocks, so the crossings carry data only at a capture edge, under the
+# same schemes as in the functional mode. They keep the functional bound of one core period. The bounds
+# start at the registers, so that scan_en, the one port that reaches the flops of both clocks, is timed
+# into the fabric flops as a port, for setup and hold, from the core edge: the tester runs both shift
+# clocks in phase.
+set_max_delay -ignore_clock_latency 940 -from [all_registers -clock core_clk] -to [get_clocks ahb_hclk]
 # the same bound from the fabric side into the core
-set_max_delay -ignore_clock_latency 940 -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 940 -from [all_registers -clock ahb_hclk] -to [get_clocks core_clk]
 # nor a hold check, as in the functional mode
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ahb_hclk]
 # nor in the other direction
-set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [all_registers -clock ahb_hclk] -to [get_clocks core_clk]

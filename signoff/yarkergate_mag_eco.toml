@@ -105,7 +105,7 @@ reason = "asserted asynchronously and released through mag_reset_sync, and clear
 scheme = "static"
 from = ["core_rst_n", "scan_en", "test_mode"]
 modes = ["shift"]
-reason = "scan_en and test_mode are held high and core_rst_n released by case analysis while shifting, and test_mode takes the core reset straight from its port"
+reason = "test_mode is held high and core_rst_n released by case analysis while shifting, and test_mode takes the core reset straight from its port; scan_en changes only between shift and capture, and is timed from the core_clk edge into the flops of both clocks, which the tester runs in phase"
 
 # ports that the AHB-Lite slave does not use, and reserved event bits
 [[allow]]
