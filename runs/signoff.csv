@@ -18,5 +18,5 @@ yarkergate_mag,period_ns,0.943
 yarkergate_mag,power_mw,48.1445
 yarkergate_mag,setup_slack_ns,0.001337
 yarkergate_mag,synth_cells,49826
-yarkergate_mag,timed_endpoints,38785
+yarkergate_mag,timed_endpoints,47619
 yarkergate_mag,wire_length_um,591087
