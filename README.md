@@ -61,7 +61,7 @@ Of route-12's own checks, the netlist simulation, the port-register check at SS,
 | static IR drop at 1.25 times the power (estimate) | 3% a rail | VDD 2.69%, VSS 2.51% (`make ir-scaled` on sign-off's own rail voltages) | `route-14` |
 | DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass; detailed routing and the ECO stage end with 0 router violations; the kit has no antenna rules | `route-14b`, whole `signoff run` |
 
-Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s; `c4c5ca3`, 704 s; `c94441d`, 819 s; `e6300e4`, 798 s; `481fc75`, 707 s; `779ad6f`, 792 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual).
+Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s; `c4c5ca3`, 704 s; `c94441d`, 819 s; `e6300e4`, 798 s; `481fc75`, 707 s; `779ad6f`, 792 s; `a65ee08`, which carries route-14's records, 1,007 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual).
 
 ## Status
 
