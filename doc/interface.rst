@@ -221,7 +221,7 @@ Address           Register       Access Meaning
 0xA01C            ID             R              0x4D41_4701
 ================= ============== ============== ===========================================
 
-Any other address, a write to a read-only register, a read of a write-only register, and any access to a core register (NODE, JOB, COUNT, DEREG_COMMAND, DEREG_ABORT, ERRORS) while the core is in reset or in its clear, as seen on the fabric side at most three fabric cycles late, end with ERROR. So does a core access in flight when the core is reset.
+Any other address, a write to a read-only register, a read of a write-only register, and any access to a core register (NODE, JOB, COUNT, DEREG_COMMAND, DEREG_ABORT, ERRORS) while the core is in reset or in its clear, as seen on the fabric side at most three fabric cycles late, end with ERROR. So does a core access in flight when the core is reset. In the first two fabric cycles after ``ahb_hresetn`` is released, the fabric side takes the core as ready. A NODE staging write then ends OKAY and is staged, and a CONTROL write of 1 can set CONTROL.hold for one cycle.
 
 NODE
 ----
@@ -289,7 +289,7 @@ ERRORS   [31:16] cpl_dropped   completions dropped during the clear, saturating;
 CONFIG   [7:0]   cache_entries value of ``CACHE_ENTRIES``
 ======== ======= ============= =============================================================================================================
 
-Unnamed bits read as 0. STATUS shows the core's state as it was at most one ``core_clk`` cycle and three ``ahb_hclk`` cycles before the read's address phase. STATUS.quiet reads 0 in every read whose address phase comes within eight ``ahb_hclk`` cycles after that of a CONTROL write, and every bit may read 0 in the first four ``ahb_hclk`` cycles after ``ahb_hresetn`` is released. CONTROL.hold is cleared by ``ahb_hresetn`` and held at 0 while the core is in reset or in its clear, as seen on the fabric side at most three fabric cycles late. Firmware sets it around a change of a live tree that needs several node writes (a rotation, for example), waits for STATUS.quiet, makes the writes and clears it, since a search between the writes could otherwise deny a registered region.
+Unnamed bits read as 0. STATUS shows the core's state as it was at most one ``core_clk`` cycle and three ``ahb_hclk`` cycles before the read's address phase. STATUS.quiet reads 0 in every read whose address phase comes within eight ``ahb_hclk`` cycles after that of a CONTROL write, and every bit may read 0 in the first four ``ahb_hclk`` cycles after ``ahb_hresetn`` is released. CONTROL.hold is cleared by ``ahb_hresetn`` and held at 0 while the fabric side sees the core in reset or in its clear (Register map). Firmware sets it around a change of a live tree that needs several node writes (a rotation, for example), waits for STATUS.quiet, makes the writes and clears it, since a search between the writes could otherwise deny a registered region.
 
 ERRORS
 ------
