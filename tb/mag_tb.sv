@@ -248,6 +248,7 @@ module mag_tb;
     bit [63:0] evt_previous;
     int     vrd_ready_percent;
     longint vrd_low_until;
+    longint vrd_pulse_cycle;
     int     evt_ready_percent;
     int     events_seen;
     int     last_event_kind;
@@ -465,7 +466,8 @@ module mag_tb;
     endfunction
 
     function automatic void drive_ready();
-      if (cycle < vrd_low_until) pins.vrd_ready = 1'b0;
+      if (cycle == vrd_pulse_cycle) pins.vrd_ready = 1'b1;
+      else if (cycle < vrd_low_until) pins.vrd_ready = 1'b0;
       else pins.vrd_ready = random_range(0, 99) < vrd_ready_percent;
       pins.evt_ready = random_range(0, 99) < evt_ready_percent;
     endfunction
@@ -1191,6 +1193,7 @@ module mag_tb;
       evt_hold = 0;
       vrd_ready_percent = 100;
       vrd_low_until = 0;
+      vrd_pulse_cycle = -1;
       evt_ready_percent = 100;
       events_seen = 0;
       last_event_kind = 0;
@@ -2060,6 +2063,7 @@ module mag_tb;
       drain_completions();
 
       mark_cycle_trials();
+      buffered_walk_verdicts();
       check_all_counts();
     endtask
 
@@ -2119,6 +2123,61 @@ module mag_tb;
       $display("walk verdicts offered%s cycles after req_ready fell for the command, %0d of them in the cycle of the mark",
                offsets, in_mark_cycle);
       if (in_mark_cycle == 0) fail("no trial put a walk result in the cycle of the command's mark");
+    endtask
+
+    // job 9: walk verdicts of the job wait behind the output register while vrd_ready is low, and
+    // a command of the job on an unlinked leaf marks them. A single cycle of vrd_ready then moves
+    // the next of them into the output register, and the event must wait for all of them although
+    // the region has nothing outstanding.
+    task automatic buffered_walk_verdicts();
+      int root;
+      int sent;
+      int waited;
+      int verdicts_before;
+      int waiting;
+      longint pulse;
+
+      build_tree(9, 7, 48'h0000_7a00_0000, 48'h1_0000, 48'h4000, 6'b01_01_01, 0, 92, 0, root);
+      unlink(98);
+
+      // misses of the job, all accepted before the first walk ends
+      vrd_low_until = NEVER;
+      verdicts_before = verdicts_total;
+      sent = accepted_total;
+      for (int n = 92; n <= 97; n++) plans.push_back(exact(region_access(9, n, OP_GET, 64), 1, n));
+      for (int n = 92; n <= 95; n++)
+        plans.push_back(exact(access(9, node_hi(n) + 48'h100, 64, OP_GET), 0, 0));
+      waited = 0;
+      while ((plans.size() > 0 || offer_active) && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (plans.size() > 0 || offer_active)
+        fail($sformatf("only %0d of the 10 misses of job 9 were accepted while vrd_ready was low",
+                       accepted_total - sent));
+      core_cycles(100);
+
+      // command, then one verdict leaves
+      // the mark follows the command's node read, close to the write's response, so the pulse
+      // waits 20 cycles more to be clear of it
+      dereg_command(9, 98);
+      core_cycles(20);
+      pulse = cycle + 2;
+      vrd_pulse_cycle = pulse;
+      vrd_low_until = pulse + 200;
+      while (cycle <= pulse + 2) @(posedge core_clk);
+      waiting = 0;
+      foreach (model.inflight[tag]) if (model.inflight[tag].job == 9) waiting++;
+      $display("%0d walk verdicts of job 9 still held after a single cycle of vrd_ready", waiting);
+      if (verdicts_total - verdicts_before != 1)
+        fail($sformatf("%0d verdicts left in the single cycle of vrd_ready", verdicts_total - verdicts_before));
+      if (waiting == 0 || !model.command_open())
+        fail("no walk verdict of job 9 was held behind the command when vrd_ready fell again");
+
+      wait_event(KIND_DEREGISTERED);
+      vrd_pulse_cycle = -1;
+      drain();
+      drain_completions();
     endtask
 
     // a COUNT read held by completions in every cycle
