@@ -77,6 +77,15 @@ Survivor 108, a walk result in the cycle of a mark
 
    The dereg run ends with 36 trials on job 8. Each sends one eleven-level miss with ``vrd_ready`` low for 90 cycles behind it, then a command of job 8 on a spare region. The bench measures each trial from the fall of ``req_ready`` for the command's drain (three or more low cycles) to the offer of the walk verdict, and moves the next command's start by half the distance from 2 cycles, give or take one cycle, from a fabric phase that changes with a random gap. An offset of 2 is the cycle of the mark, found with the mutant applied (``result_mark_lost_in_the_mark_cycle``). In this run the offsets were ``4 0 0 3 2 3 4 3 1 3 2 1 2 2 2 3 1 0 3 2 2 3 3 1 3 3 3 3 2 2 3 4 0 5 3 0``, 9 of them in the cycle of the mark. After each such trial a second access to the region must miss, since a marked search fills nothing. The run fails when no trial reaches the cycle. With the patch the dereg run fails at the first trial in the cycle with ``event 0000010807ff000d offered before the verdict of tag 113, a request of job 8 in flight since before the command``.
 
+Walk verdicts buffered behind the output register
+   The verdict unit keeps a mark for each of the 16 entries of its walk-verdict buffer, set by the command's mark and kept until the verdict leaves. A fault that ANDs the kept mark with the present one instead of ORing them (``buffered_walk_verdict_unmarked``) passed every run, because the buffer holds verdicts only while the output register is full and ``vrd_ready`` is low. While ``vrd_ready`` stays low the output register's verdict keeps the mark itself, and once it is high the buffer drains one verdict a cycle, long before the command's count wait ends.
+
+   The dereg run now ends with job 9, a seven-region tree on nodes 92 to 98. With ``vrd_ready`` low, ten misses of the job are sent (six grants and four denies), and 100 cycles later one verdict waits in the output register and nine in the buffer. A command of job 9 on the unlinked leaf 98, which has nothing outstanding, follows. Twenty cycles after the write's response ``vrd_ready`` is high for one cycle and then low for 200. The run fails if fewer than ten misses were accepted, if other than exactly one verdict left in that cycle, or if no verdict of job 9 was still in flight with the command open when ``vrd_ready`` fell again. The run printed ``9 walk verdicts of job 9 still held after a single cycle of vrd_ready``. With the patch the dereg run fails with ``event 000001090062002d offered before the verdict of tag 33, a request of job 9 in flight since before the command``, and it does so at the default seed and at seeds 1 to 8. The job 9 part adds 673 core cycles to the dereg run's 20,610.
+
+   The bench cannot see the cycle of the command's mark here, since ``req_ready`` is already low while the buffer is full. The single cycle of ``vrd_ready`` relies on the mark coming within 20 cycles of the write's response. A probe in a scratch copy, not kept, put the mark 27 cycles before that cycle. The buffer is not filled to its 16 entries, since ``req_ready`` falls once more than four verdicts are held, so only misses accepted before the first walk ends reach it.
+
+   The same change to the hit output FIFO's kept marks (``hit_marked``) still passes every run, including this one. A case for it would hold hits of the command's job in the hit FIFO behind the output register and then raise ``vrd_ready`` for one cycle. None is written.
+
 Survivor 94, opcode 3 in a walk context
    The mutant makes ``needed_allowed`` ask only for the three permissions of an atomic when the opcode is 3, and changes nothing else. It is equivalent for every input, although sign-off's own proof does not finish on the whole block, so it stays a survivor. The request unit carries the opcode and its rule-1 deny down the same unconditional stages, so a miss with opcode 3 is never pushed (``push_valid`` needs ``~s4_plain_deny``). The miss queue holds only pushed entries, and a context loads its opcode only from a valid queue head. Before its first miss after a reset a context is idle, requests no bank and is never picked. Two Yosys proofs back this, run outside the repository on ``rtl/`` as it stands:
 
@@ -99,11 +108,13 @@ control logic                   18 of 20                        19 of 20
 survivors                       94, 108                         94
 =============================== =============================== ===============================
 
-Mutant 108 is caught by the dereg run. In an earlier draw on commit ``d65d984`` eight mutants survived; the bench cases added for them (cache residency by latency, near-bound straddles, JOB-write trials across a stream of deferred puts, deep misses crowding their banks during a deregistration, and the handshake outputs falling between clock edges) caught six.
+A CI dry run of commit ``636c7c8``, whose dereg run has the job 9 part, in a fresh clone with an empty HOME, gave the same draw and verdicts: 30 of 30 (29 caught and one hung), 19 of 20 in control logic with survivor 94, and coverage of 1,002 of 1,002 lines and 433 of 434 branches. Mutant 108 is caught by the dereg run. In an earlier draw on commit ``d65d984`` eight mutants survived; the bench cases added for them (cache residency by latency, near-bound straddles, JOB-write trials across a stream of deferred puts, deep misses crowding their banks during a deregistration, and the handshake outputs falling between clock edges) caught six.
 
 A coverage run (``--only coverage``) on commit ``d410db0`` reached 100% of the lines and 431 of 432 branches. The branch not reached is the test-mode bypass of the reset synchroniser.
 
-Each of the 20 patches in ``tests/cases/bench`` breaks one rule of the interface chapter, and the runs listed for it there fail on it. All twenty were applied to copies of the repository and run through the twelve runs of this bench, built as sign-off builds it, and the hits and dereg runs were repeated on all twenty after the last change to the job 8 trials. The run lists agree with the table, where the dereg run now also fails on ``walk_reads_held_every_third_cycle`` (a miss of eleven levels takes 37 cycles).
+Each of the 21 patches in ``tests/cases/bench`` breaks one rule of the interface chapter, and the runs listed for it there fail on it. The first twenty were applied to copies of the repository and run through the twelve runs of this bench, built as sign-off builds it, and the hits and dereg runs were repeated on all twenty after the last change to the job 8 trials. The run lists agree with the table, where the dereg run now also fails on ``walk_reads_held_every_third_cycle`` (a miss of eleven levels takes 37 cycles).
+
+With the job 9 part, ``buffered_walk_verdict_unmarked`` was run through ``signoff run --only design,bench`` and fails the dereg run alone (15 of 16 items). The other 20 patches were built with sign-off's own Verilator command and run in the dereg run only, outside ``signoff run``. The seven whose rows list dereg still fail it, and the other thirteen pass it, as before.
 
 Not run
 -------

@@ -61,7 +61,7 @@ Of route-12's own checks, the netlist simulation, the port-register check at SS,
 | static IR drop at 1.25 times the power (estimate) | 3% a rail | VDD 2.69%, VSS 2.51% (`make ir-scaled` on sign-off's own rail voltages) | `route-14` |
 | DRC, LVS, routing, antennas | clean | DRC, LVS and routing pass; detailed routing and the ECO stage end with 0 router violations; the kit has no antenna rules | `route-14b`, whole `signoff run` |
 
-Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s; `c4c5ca3`, 704 s; `c94441d`, 819 s; `e6300e4`, 798 s; `481fc75`, 707 s; `779ad6f`, 792 s; `a65ee08`, which carries route-14's records, 1,007 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual).
+Bench figures are the whole `signoff run`'s; the bench, mutants (30 of 30, 19 of 20 in control logic) and coverage also pass in CI dry runs (`bf7e46f`, 823 s; `e96bb04`, 821 s; `c4c5ca3`, 704 s; `c94441d`, 819 s; `e6300e4`, 798 s; `481fc75`, 707 s; `779ad6f`, 792 s; `a65ee08`, which carries route-14's records, 1,007 s; `636c7c8`, whose dereg run gained the job 9 part, 805 s). The power and IR figures are estimates: the SRAM power is the specification's per-macro figure and the kit's SRAM views are typical-only placeholders (the Power chapter of the reference manual).
 
 ## Status
 
@@ -82,6 +82,7 @@ Open:
 - Miss throughput on the deepest twelve-level tree of 2,048 regions: 3.139 cycles a miss with nodes in address order and 3.098 in level order, for at most 3.0 (route-14b; two goals in the pending list). Eight contexts at two cycles a level give 2.751 at its mean depth of 11.0; retries after a lost bank add 0.279 and 0.206, a new miss blocked at the root bank 0.066 and 0.096, and re-reads 0.043 and 0.045. The retries alone exceed the 0.25 cycles of margin and occur at the rate of random collisions in eight banks, so neither another arbiter order (youngest first gave 3.185) nor another bank select removes them; a skid for a second finishing walk (3.110) and a new miss winning the root bank (3.134) were not enough. Reading the roots of up to three queued misses ahead, so that a context starts at level 2, gave 2.897 and 2.864 in an unkept prototype; it changes the walk engine's hold time and adds a ninth key input to the compare units, which lie on the block's worst routed path, so it needs a design review and a new layout (Testbench on the full RTL, Deepest twelve-level tree). While the two goals stand in the pending list, a slower walk engine on this tree is caught only by the miss-latency and workload runs.
 - The shift mode times `scan_en` from the `core_clk` edge into the flops of both clocks, so the tester must run the two shift clocks in phase and keep a full shift period from the fall of `scan_en` to the capture edge; a capture at speed is not timed (integration notes, Boundary timing).
 - Setup at SS is met by 1.3 ps, and only after the VT stage's second session (five launch clock buffers and two registers to SLVT took it from -27.3 ps). The loss from the global-route estimate to the extracted layout grew to 41.6 ps with the new tree and the 15 ps repair margin (route-9: 29.5 ps without the margin; margin-12a: 25.0 ps with it on release 1.0's tree): the worst paths end at bank 0's compare-unit outcome registers, whose gate takes its clock through four taps from the port net; that clock came 18 ps earlier on the extracted wires than on the estimate, and a feed from the port shares no clock path with the free tree, so pessimism removal gives nothing on those paths (Clean-checkout runs, Run route-10 and its completion, route-10b). The ECO stage still routes every signal net again (5,121 s in route-10), (2,579 s in route-12): rerouting only the changed nets stopped on DRT-1231 in route-4, and in trial eco-14a (the off-by-default `FLOW_ECO_REROUTE=changed`, which frees the named pin's cell and routes again) it took 3,675 s and left 3,452 router violations (ECO stage: routing only the changed nets, in `runs/`).
+- The bench has no case in which hits of a command's job wait in the verdict unit's hit output FIFO behind the output register while the command marks them. A fault that drops those kept marks (`hit_marked` ANDed with the present mark instead of ORed) passes every run; the same fault in the walk-verdict buffer is caught by the dereg run's job 9 part (Testbench on the full RTL, Checks added).
 - The SRAM views add 1.76 mW of placeholder leakage and pin energy on top of the specification's figures (Power).
 - The tree stage still carries the options of its failed trials, off by default (`FLOW_GATE_COPY`, `FLOW_WIDE_GATES`, `FLOW_GATE_SPOKES`, `FLOW_GATE_HANG` and others), and positional parameter strings. They stay because release 1.1's scripts are frozen.
 
