@@ -117,6 +117,11 @@ route-14            b74d6ad   global route -19.3     -133.2     --     0        
 route-14            b74d6ad   detail route -60.9     -2,498.0   -4.4   --       0     not counted        not recorded
 route-14            b74d6ad   ECO          -27.3     -167.9     +4.2   --       0     not counted        not recorded
 route-14b           90c1689   VT swap      +1.3      0          +4.2   --       0     53,982             58.1%
+route-15            636c7c8   CTS repair   -3.3      -9.9       --     --       --    not counted        not recorded
+route-15            636c7c8   global route -19.3     -133.2     --     0        --    not counted        not recorded
+route-15            636c7c8   detail route -60.9     -2,498.0   -4.4   --       0     not counted        not recorded
+route-15            636c7c8   ECO          -27.3     -167.9     +4.2   --       0     not counted        not recorded
+route-15            636c7c8   VT swap      +1.3      0          +4.2   --       0     53,982             58.1%
 =================== ========= ============ ========= ========== ====== ======== ===== ================== ==============
 
-The records of these runs are in Placement at the trial netlist, Clock tree and routing, first pass, and Clock tree and routing, second pass. Run ``route-3`` is recorded in Clock tree and routing, third pass, and from detailed routing on in Detailed routing, ECO and whole sign-off run, whose two last rows are the whole ``signoff run``'s figures (DRC: the router's markers; hold at FF); a dry run of CI in a fresh clone with an empty HOME at commit ``46bd2dc`` passed in 1,520 s, with the same placement figures. Run ``place-24d`` places route-3's scan netlist again with the SLVT ``*xp*`` and ``*x1p*`` cells barred throughout placement (floorplan check 7 of 7, early sign-off run passing, no dont-use cell). A dry run of CI in a fresh clone with an empty HOME at commit ``93a5570``, which carries that change, passed in 1,478 s. Run ``place-24c`` is the placement of a dry run of CI in a fresh clone at commit ``645b05c``, whose RTL registers ``core_ready`` before its synchroniser. Run ``route-4`` is ``make signoff`` in a fresh clone of commit ``29351e1`` with an empty HOME; its detail-route row is the routed database on its extracted wires as the ECO stage read it, and the ECO stage stopped on DRT-1231 before writing a database (Clean-checkout runs, Run route-4). Run ``route-5`` is ``make signoff`` in a fresh clone of commit ``a3cf9bb`` with an empty HOME, fast-forwarded to ``323dde8`` before its ECO stage and to ``25dd1d6`` for the VT swap stage and after; its ECO and VT-swap rows are the whole ``signoff run``'s figures (hold at FF; TNS as the sign-off rounds it, to 0.01 and 0.1 ns; DRC: the router's markers), and its record is Clean-checkout runs, Run route-5. Run ``route-6`` is ``make signoff`` in a fresh clone of commit ``ecf5a2c`` with an empty HOME, uninterrupted on that one commit; every stage gave route-5's figures, and its VT-swap row is the whole ``signoff run``'s (Clean-checkout runs, Run route-6). Run ``route-6b`` is route-6's clone at commit ``4c1d6e5``, where ``make signoff`` ran again the VT swap stage and what follows it; its row is the whole ``signoff run``'s (TNS as the sign-off rounds it; Clean-checkout runs, Run route-6b). A dry run of CI in a fresh clone with an empty HOME at commit ``4b0d1ed``, which carries route-6b's records, passed in 758 s. A dry run of CI in a fresh clone with an empty HOME at commit ``727d682``, which carries route-5's records, passed in 650 s (``make test``) on route-5's machine. The testbench's figures, mutants and coverage are recorded in Testbench on the full RTL. The power estimate of the synthesised netlist is recorded in Power estimate at the peak workload. Runs ``tree-9a`` to ``tree-9e`` are trials of the tree stage and global routing on route-6's flat (``tree-9a`` to ``tree-9c``) or placed database (``tree-9d``, ``tree-9e``), each with the scripts of the commit named and one change off or on (ICGx8DC gates; gate copies by location; late gates lifted a level; chains by clock branch; calibrated wires and a 15 ps margin), recorded in Clock tree, hold buffers and port timing; the commit column gives the commit whose scripts, with those changes, they ran. Run ``route-7`` is ``make signoff`` in a fresh clone of commit ``bf7e46f`` with an empty HOME, uninterrupted; its stage rows are the flow's own figures at SS (hold at FF from the flow), and its VT-swap row is the whole ``signoff run``'s (Clean-checkout runs, Run route-7). Run ``route-7b`` is route-7's clone at commit ``a4bd083``, where ``make signoff`` ran again the VT swap stage and what follows it; its row is the whole ``signoff run``'s (Clean-checkout runs, Run route-7b). Dry runs of CI in a fresh clone with an empty HOME passed at commit ``bf7e46f`` in 823 s and at ``e96bb04`` in 821 s. Trials ``tree-10a`` to ``tree-10c`` ran from synthesis to global route with the tree stage of commit ``beb9d47`` (Clock tree, hold buffers and port timing, Tree stage, tenth trials). Run ``route-8`` is ``make signoff`` in a fresh clone of ``beb9d47``'s flow files with an empty HOME, uninterrupted; its VT-swap row is the whole ``signoff run``'s (Clean-checkout runs, Run route-8). Run ``route-9`` is ``make signoff`` in a fresh clone of commit ``c4c5ca3`` with an empty HOME, uninterrupted; it differs from route-8 only in the VT stage's transition step, and its VT-swap row is the whole ``signoff run``'s, which gives SIGNOFF PASS (Clean-checkout runs, Run route-9). Dry runs of CI in a fresh clone with an empty HOME passed at ``c4c5ca3`` in 704 s and at ``c94441d``, which follows the release tag with the tree-stage option and the records, in 819 s. Trials ``tree-11a`` and ``tree-11b`` ran ``c4c5ca3``'s scripts with a repeater on each long wire from a clock gate to its quarter buffers (the ``FLOW_GATE_SPOKES`` step, off by default), from route-9's flat database to global route (Clock tree, hold buffers and port timing, Tree stage, eleventh trials). Run ``rebuild-12`` is ``make`` of the flow from synthesis to global route at four threads with the scripts of commit ``94e0b8b`` and every tree-stage option off, which gives route-9's figures; trials ``tree-12a`` to ``tree-12q`` ran the tree stage (and, for ``tree-12d``, ``tree-12g`` and ``tree-12l``, global routing) from its flat database with one or more of those options on (Clock tree, hold buffers and port timing, Tree stage, twelfth trials), and run ``margin-12a`` its tree database through global routing with a 15 ps setup margin, detailed routing and extraction (Wire parasitics before detailed routing, Repair margin at global route, measured through detailed routing). A dry run of CI in a fresh clone with an empty HOME at commit ``f75bf77``, which carries these options and records, passed in 1,603 s. Runs ``fp-13W`` and ``fp-13E`` placed the cached default build's synthesis and floorplan again with the job table moved, and trials ``tree-13a`` to ``tree-13h`` ran the tree stage, its repair and global routing from that build's flat database (or fp-13W's) with the gates' own clock feed (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); ``6f9374f+`` in the commit column is the working tree at ``6f9374f`` with ``chain_gate_spokes`` as it stood at that trial, and tree-13h's tree-stage database is byte for byte the release run's at ``eda3533``. Run ``route-11`` is ``make signoff`` in a fresh clone of commit ``08479ea`` (``eda3533``'s flow files) with an empty HOME; it gave route-10's figures and ended with the machine's session inside the ECO stage's detailed routing (Clean-checkout runs, Run route-11). Run ``route-12`` is ``make signoff`` in a fresh clone of commit ``e6300e4`` (``eda3533``'s flow files) with an empty HOME, uninterrupted; every stage row gives route-10's figures, its VT-swap row is the whole ``signoff run``'s, which gives SIGNOFF PASS, and ``make signoff`` exits with status 0 (Clean-checkout runs, Run route-12). Dry runs of CI in a fresh clone with an empty HOME passed at ``e6300e4`` in 798 s and at ``481fc75``, which carries the ECO stage's option, in 707 s. Trial ``eco-14a`` ran the ECO stage on route-12's routed database with ``FLOW_ECO_REROUTE=changed`` (only the changed nets rerouted; ``b11a9ab+`` is the working tree at ``b11a9ab`` with that option), and its router ended with 3,452 violations (ECO stage: routing only the changed nets). Run ``route-13a`` was ``make signoff`` in a fresh clone of commit ``46ec49e`` with an empty HOME; the kernel stopped its detailed routing for want of memory (25.9 GB) in the first iteration while trial ``eco-15a`` routed beside it, so no figure of it is kept. Run ``route-13`` is ``make signoff`` in a fresh clone of commit ``4320349`` (release 1.1's flow files) with an empty HOME, uninterrupted, with its exit status captured (0); every stage row gives route-12's figures, its tree-stage database and final DEF equal route-12's byte for byte, and ``runs/signoff.csv`` written from its report is the committed file (Release 1.2: writable ERRORS as a functional ECO). Trials ``eco-15a`` to ``eco-15e`` ran the functional ECO script on route-12's final database: ``eco-15a`` at four threads was stopped by hand in its third routing pass, ``eco-15b`` to ``eco-15d`` stopped after placement for the equivalence and frozen checks, and ``eco-15e`` (commit ``a3400e7``, twelve threads) ended its partial routing with 350 violations and was stopped by hand in the full reroute that followed; their router violations are the DRC column. Run ``eco-15`` is ``make eco-signoff`` in route-13's clone at commit ``d37f357``; its row is the partial routing's end, and the rest of the run had not ended when this table was written (Release 1.2: writable ERRORS as a functional ECO). Run ``route-14`` is ``make signoff`` in a fresh clone of commit ``b74d6ad`` with an empty HOME, uninterrupted, with its exit status captured (2, from the record check alone); every stage row gives route-12's figures. Run ``route-14b`` is the whole ``signoff run`` on route-14's databases in its clone at ``90c1689``, whose record file holds the shift mode's new count of timed endpoints; its VT-swap row is that run's, which gives SIGNOFF OPEN with only the goals open (Clean-checkout runs, Run route-14 and route-14b). Dry runs of CI in a fresh clone with an empty HOME passed at ``779ad6f`` in 792 s and at ``a65ee08``, which carries route-14's records, in 1,007 s.
+The records of these runs are in Placement at the trial netlist, Clock tree and routing, first pass, and Clock tree and routing, second pass. Run ``route-3`` is recorded in Clock tree and routing, third pass, and from detailed routing on in Detailed routing, ECO and whole sign-off run, whose two last rows are the whole ``signoff run``'s figures (DRC: the router's markers; hold at FF); a dry run of CI in a fresh clone with an empty HOME at commit ``46bd2dc`` passed in 1,520 s, with the same placement figures. Run ``place-24d`` places route-3's scan netlist again with the SLVT ``*xp*`` and ``*x1p*`` cells barred throughout placement (floorplan check 7 of 7, early sign-off run passing, no dont-use cell). A dry run of CI in a fresh clone with an empty HOME at commit ``93a5570``, which carries that change, passed in 1,478 s. Run ``place-24c`` is the placement of a dry run of CI in a fresh clone at commit ``645b05c``, whose RTL registers ``core_ready`` before its synchroniser. Run ``route-4`` is ``make signoff`` in a fresh clone of commit ``29351e1`` with an empty HOME; its detail-route row is the routed database on its extracted wires as the ECO stage read it, and the ECO stage stopped on DRT-1231 before writing a database (Clean-checkout runs, Run route-4). Run ``route-5`` is ``make signoff`` in a fresh clone of commit ``a3cf9bb`` with an empty HOME, fast-forwarded to ``323dde8`` before its ECO stage and to ``25dd1d6`` for the VT swap stage and after; its ECO and VT-swap rows are the whole ``signoff run``'s figures (hold at FF; TNS as the sign-off rounds it, to 0.01 and 0.1 ns; DRC: the router's markers), and its record is Clean-checkout runs, Run route-5. Run ``route-6`` is ``make signoff`` in a fresh clone of commit ``ecf5a2c`` with an empty HOME, uninterrupted on that one commit; every stage gave route-5's figures, and its VT-swap row is the whole ``signoff run``'s (Clean-checkout runs, Run route-6). Run ``route-6b`` is route-6's clone at commit ``4c1d6e5``, where ``make signoff`` ran again the VT swap stage and what follows it; its row is the whole ``signoff run``'s (TNS as the sign-off rounds it; Clean-checkout runs, Run route-6b). A dry run of CI in a fresh clone with an empty HOME at commit ``4b0d1ed``, which carries route-6b's records, passed in 758 s. A dry run of CI in a fresh clone with an empty HOME at commit ``727d682``, which carries route-5's records, passed in 650 s (``make test``) on route-5's machine. The testbench's figures, mutants and coverage are recorded in Testbench on the full RTL. The power estimate of the synthesised netlist is recorded in Power estimate at the peak workload. Runs ``tree-9a`` to ``tree-9e`` are trials of the tree stage and global routing on route-6's flat (``tree-9a`` to ``tree-9c``) or placed database (``tree-9d``, ``tree-9e``), each with the scripts of the commit named and one change off or on (ICGx8DC gates; gate copies by location; late gates lifted a level; chains by clock branch; calibrated wires and a 15 ps margin), recorded in Clock tree, hold buffers and port timing; the commit column gives the commit whose scripts, with those changes, they ran. Run ``route-7`` is ``make signoff`` in a fresh clone of commit ``bf7e46f`` with an empty HOME, uninterrupted; its stage rows are the flow's own figures at SS (hold at FF from the flow), and its VT-swap row is the whole ``signoff run``'s (Clean-checkout runs, Run route-7). Run ``route-7b`` is route-7's clone at commit ``a4bd083``, where ``make signoff`` ran again the VT swap stage and what follows it; its row is the whole ``signoff run``'s (Clean-checkout runs, Run route-7b). Dry runs of CI in a fresh clone with an empty HOME passed at commit ``bf7e46f`` in 823 s and at ``e96bb04`` in 821 s. Trials ``tree-10a`` to ``tree-10c`` ran from synthesis to global route with the tree stage of commit ``beb9d47`` (Clock tree, hold buffers and port timing, Tree stage, tenth trials). Run ``route-8`` is ``make signoff`` in a fresh clone of ``beb9d47``'s flow files with an empty HOME, uninterrupted; its VT-swap row is the whole ``signoff run``'s (Clean-checkout runs, Run route-8). Run ``route-9`` is ``make signoff`` in a fresh clone of commit ``c4c5ca3`` with an empty HOME, uninterrupted; it differs from route-8 only in the VT stage's transition step, and its VT-swap row is the whole ``signoff run``'s, which gives SIGNOFF PASS (Clean-checkout runs, Run route-9). Dry runs of CI in a fresh clone with an empty HOME passed at ``c4c5ca3`` in 704 s and at ``c94441d``, which follows the release tag with the tree-stage option and the records, in 819 s. Trials ``tree-11a`` and ``tree-11b`` ran ``c4c5ca3``'s scripts with a repeater on each long wire from a clock gate to its quarter buffers (the ``FLOW_GATE_SPOKES`` step, off by default), from route-9's flat database to global route (Clock tree, hold buffers and port timing, Tree stage, eleventh trials). Run ``rebuild-12`` is ``make`` of the flow from synthesis to global route at four threads with the scripts of commit ``94e0b8b`` and every tree-stage option off, which gives route-9's figures; trials ``tree-12a`` to ``tree-12q`` ran the tree stage (and, for ``tree-12d``, ``tree-12g`` and ``tree-12l``, global routing) from its flat database with one or more of those options on (Clock tree, hold buffers and port timing, Tree stage, twelfth trials), and run ``margin-12a`` its tree database through global routing with a 15 ps setup margin, detailed routing and extraction (Wire parasitics before detailed routing, Repair margin at global route, measured through detailed routing). A dry run of CI in a fresh clone with an empty HOME at commit ``f75bf77``, which carries these options and records, passed in 1,603 s. Runs ``fp-13W`` and ``fp-13E`` placed the cached default build's synthesis and floorplan again with the job table moved, and trials ``tree-13a`` to ``tree-13h`` ran the tree stage, its repair and global routing from that build's flat database (or fp-13W's) with the gates' own clock feed (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials); ``6f9374f+`` in the commit column is the working tree at ``6f9374f`` with ``chain_gate_spokes`` as it stood at that trial, and tree-13h's tree-stage database is byte for byte the release run's at ``eda3533``. Run ``route-11`` is ``make signoff`` in a fresh clone of commit ``08479ea`` (``eda3533``'s flow files) with an empty HOME; it gave route-10's figures and ended with the machine's session inside the ECO stage's detailed routing (Clean-checkout runs, Run route-11). Run ``route-12`` is ``make signoff`` in a fresh clone of commit ``e6300e4`` (``eda3533``'s flow files) with an empty HOME, uninterrupted; every stage row gives route-10's figures, its VT-swap row is the whole ``signoff run``'s, which gives SIGNOFF PASS, and ``make signoff`` exits with status 0 (Clean-checkout runs, Run route-12). Dry runs of CI in a fresh clone with an empty HOME passed at ``e6300e4`` in 798 s and at ``481fc75``, which carries the ECO stage's option, in 707 s. Trial ``eco-14a`` ran the ECO stage on route-12's routed database with ``FLOW_ECO_REROUTE=changed`` (only the changed nets rerouted; ``b11a9ab+`` is the working tree at ``b11a9ab`` with that option), and its router ended with 3,452 violations (ECO stage: routing only the changed nets). Run ``route-13a`` was ``make signoff`` in a fresh clone of commit ``46ec49e`` with an empty HOME; the kernel stopped its detailed routing for want of memory (25.9 GB) in the first iteration while trial ``eco-15a`` routed beside it, so no figure of it is kept. Run ``route-13`` is ``make signoff`` in a fresh clone of commit ``4320349`` (release 1.1's flow files) with an empty HOME, uninterrupted, with its exit status captured (0); every stage row gives route-12's figures, its tree-stage database and final DEF equal route-12's byte for byte, and ``runs/signoff.csv`` written from its report is the committed file (Release 1.2: writable ERRORS as a functional ECO). Trials ``eco-15a`` to ``eco-15e`` ran the functional ECO script on route-12's final database: ``eco-15a`` at four threads was stopped by hand in its third routing pass, ``eco-15b`` to ``eco-15d`` stopped after placement for the equivalence and frozen checks, and ``eco-15e`` (commit ``a3400e7``, twelve threads) ended its partial routing with 350 violations and was stopped by hand in the full reroute that followed; their router violations are the DRC column. Run ``eco-15`` is ``make eco-signoff`` in route-13's clone at commit ``d37f357``; its row is the partial routing's end, and the rest of the run had not ended when this table was written (Release 1.2: writable ERRORS as a functional ECO). Run ``route-14`` is ``make signoff`` in a fresh clone of commit ``b74d6ad`` with an empty HOME, uninterrupted, with its exit status captured (2, from the record check alone); every stage row gives route-12's figures. Run ``route-14b`` is the whole ``signoff run`` on route-14's databases in its clone at ``90c1689``, whose record file holds the shift mode's new count of timed endpoints; its VT-swap row is that run's, which gives SIGNOFF OPEN with only the goals open (Clean-checkout runs, Run route-14 and route-14b). Dry runs of CI in a fresh clone with an empty HOME passed at ``779ad6f`` in 792 s and at ``a65ee08``, which carries route-14's records, in 1,007 s. Run ``route-15`` is ``make signoff`` in a fresh clone of commit ``636c7c8``, whose dereg run has the job 9 part, with an empty HOME, uninterrupted, with its exit status captured (0); every stage row gives route-14's figures, and its VT-swap row is the whole ``signoff run``'s, which gives SIGNOFF OPEN with only the goals open (Clean-checkout runs, Run route-15). A dry run of CI in a fresh clone with an empty HOME at ``636c7c8`` passed in 805 s.

@@ -12,7 +12,7 @@ The routed block of run `route-14` (commit `b74d6ad`, drawn from its final datab
 
     SIGNOFF OPEN yarkergate_mag (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults
 
-and every own check, the scaled IR drop, the pin order and the hand-off views pass in route-14 (Clean-checkout runs, Run route-14 and route-14b). Release 1.1 was signed off with the miss throughput measured on the shallowest twelve-level tree only; its RTL is the present RTL, so it misses the target on the deepest tree by the same figures.
+and every own check, the scaled IR drop, the pin order and the hand-off views pass in route-14 (Clean-checkout runs, Run route-14 and route-14b). Run `route-15`, one uninterrupted `make signoff` of commit `636c7c8` in a fresh clone with an empty HOME (2 h 42 min), whose bench adds the dereg run's job 9 part, built the same layout with the same figures and the same record file, gives the same line in its whole `signoff run` with the gate-level runs passing, passes every own check, the scaled IR drop, the pin order and the hand-off views, and exits with status 0 (Clean-checkout runs, Run route-15). Release 1.1 was signed off with the miss throughput measured on the shallowest twelve-level tree only; its RTL is the present RTL, so it misses the target on the deepest tree by the same figures.
 
 **Release 1.1 stays the release: release 1.2 (release 1.1 with ERRORS writable, as a functional ECO on release 1.1's final database) is not signed off.** The ECO's logic is complete and passes sign-off's equivalence, structure, crossings and frozen checks on its placed database (trial eco-15d), and the bench, mutants and coverage on the patched sources, but its detailed routing of only the changed nets ends with 350 router violations among the new nets and their old neighbours in every attempt (trials eco-15e and the release run's ECO, with DRT-1231 rounds and with the wires of the nets that the violations name taken off twice), so the script routes every net again, which the goal on rerouted nets (1,000) cannot meet. The ECO configuration's sign-off and own checks had not ended when these records were written (Release 1.2: writable ERRORS as a functional ECO, in `runs/`).
 
@@ -21,7 +21,7 @@ and every own check, the scaled IR drop, the pin order and the hand-off views pa
 | 1.0 | `0fd4982` | `route-9` (make signoff of `c4c5ca3`) | SIGNOFF PASS; the own clock-tree check failed |
 | 1.1 | `e6300e4` | `route-12`; again in `route-13` (commit `4320349`, the same flow files) | SIGNOFF PASS with 29 checks, 0 of 8 own checks failed, `signoff run --release` passes; `make signoff` exits with status 0 |
 | 1.2 (ECO) | `d37f357` | `eco-15` in route-13's clone | not signed off: partial routing of the changed nets ends with 350 violations |
-| none (present) | `b74d6ad`, records at `90c1689` | `route-14`; `route-14b` (its whole `signoff run` at `90c1689`) | SIGNOFF OPEN: only the two deepest-tree goals open, listed as misses; 0 of 8 own checks failed |
+| none (present) | `636c7c8` | `route-15`; before it `route-14` (`b74d6ad`) and `route-14b` (its whole `signoff run` at `90c1689`) | SIGNOFF OPEN: only the two deepest-tree goals open, listed as misses; 0 of 8 own checks failed |
 
 Releases are named by their commits; the repository holds no tags.
 
