@@ -69,7 +69,7 @@ Closed:
 - The full-size RTL passes its self-checking testbench (sixteen runs) through `signoff`, on the RTL and as gate-level runs of the synthesised and final netlists; 30 of 30 mutants and 19 of 20 in control logic are caught, and the survivor (94) is shown equivalent by two proofs run outside the repository (Testbench on the full RTL). Coverage: 100% of lines (1,002), 433 of 434 branches (route-14b). The deep run's two miss-throughput figures fail their goals (Open).
 - The two Murphi models of the deregistration protocol and of the pipeline pass (`make model`, outside CI).
 - The placed design meets the floorplan rules (`make check-plan`) and its constraints (`signoff run --early`).
-- Whole sign-off with every own check, for release 1.1 against its targets of the time: one uninterrupted `make signoff` of commit `e6300e4` in a fresh clone with an empty HOME (route-12, 2 h 46 min) gives SIGNOFF PASS, 0 of 8 own checks fail, and it exits with status 0; `signoff run --release` passes on its databases. Route-10 and its completion route-10b (commit `eda3533`, the same flow files) gave the same figures. Release 1.0's run route-9, one uninterrupted `make signoff` of commit `c4c5ca3` in a fresh clone with an empty HOME (2 h 51 min), gave SIGNOFF PASS with the own clock-tree check failing. At the present commit, run route-14 built the same layout with the same figures, and the whole `signoff run` on its databases (route-14b, `90c1689`) passes every check but the goals, which are open on the deepest-tree miss throughput; 0 of 8 own checks fail, and the scaled IR drop, the pin order and the hand-off views pass.
+- Whole sign-off with every own check, for release 1.1 against its targets of the time: one uninterrupted `make signoff` of commit `e6300e4` in a fresh clone with an empty HOME (route-12, 2 h 46 min) gives SIGNOFF PASS, 0 of 8 own checks fail, and it exits with status 0; `signoff run --release` passes on its databases. Route-10 and its completion route-10b (commit `eda3533`, the same flow files) gave the same figures. Release 1.0's run route-9, one uninterrupted `make signoff` of commit `c4c5ca3` in a fresh clone with an empty HOME (2 h 51 min), gave SIGNOFF PASS with the own clock-tree check failing. Run route-14 built the same layout with the same figures, and the whole `signoff run` on its databases (route-14b, `90c1689`) passes every check but the goals, which are open on the deepest-tree miss throughput; at the present bench, run route-15 (`636c7c8`) gives the same, with 0 of 8 own checks failing and the scaled IR drop, the pin order and the hand-off views passing.
 - The clock tree meets the specification's Clock tree targets at SS, TT and FF on the final layout (route-12 and route-10b: worst tree transition 74.1 ps at SS for 85 ps, gated branches within 16.6 ps of the free registers and the fabric clock's within 5.9 ps for 20 ps, skew 61.3 ps for 94.3 ps, insertion delay 305.3 ps for 314 ps; route-9 had 40 misses at SS, 23 at TT and 17 at FF, up to 148.7 ps). Cause of route-9's misses: each walk context's registers feed the compare units of all eight banks, so placement spreads them in four groups 40 to 98 um from their gate, and every earlier fix hung the gate's clock off the tree already balanced for the free registers. The tree stage now gives every far gate, and the fabric crossing's capture gate, an early clock of its own through tap chains off the gates' part of the tree or one tap on the port net, so that the gate can drive its quarter buffers through buffer chains and still land within 20 ps; gated branches are balanced by whole buffers and the fabric clock is raised to its latest branch (Clock tree, hold buffers and port timing, Tree stage, thirteenth trials; the specification's Clock tree steps). Larger gates, gate copies, late gates lifted a level, a buffer per quarter and halfway repeaters were tried before it (Clock tree, hold buffers and port timing, up to Tree stage, twelfth trials), and moving the job table at placement did not shorten the walk contexts' spread (fp-13W, fp-13E).
 - Setup, hold and port skew are met in both modes at SS, TT and FF on the routed block (route-12 and route-10b: setup +1.3 ps at SS, hold +4.2 ps at FF, port skew 25.9 ps for 47.15 ps; route-9: +1.8 ps, +3.3 ps, 17.2 ps). The causes read in route-7's clock paths were fixed at the tree stage: the leaf balancer had delayed a tree net's driver for one early register on it and so made seven leaves about 55 ps late, the compare units' port registers among them; each wide gate net now reaches its leaves through a buffer per quarter; and the channels between the banks keep rows at their north end, where the SRAM clock buffers stand beside their pins (Clock tree, hold buffers and port timing).
 - Signal transition: the ECO stage's rerouting had left two counter-unit pins at 326.1 ps at SS for 320 ps (route-8). The VT stage now gives the SLVT twin of its driver, with the same outline and pins, to each net within 5% of the limit; in route-12 and route-10b the worst transition is 314.0 ps, on a net whose driver, a scan register, has no SLVT twin (route-9: 310.6 ps).
